@@ -23,7 +23,10 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports {scan_in[*]}]
 
 # drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The hand-off timing views are written without the drivers, because write_timing_model would add the clock port's driver to every arc.
+if {![info exists ::handoff_view]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # derates

@@ -279,6 +279,11 @@ other goes through a ``DLLx1`` lockup latch, and no chain ends on a
 synchroniser's first stage. ``SDFH`` has only QN, so every chain inverts at
 each stage. The ``shift`` mode runs both clocks at 10 ns from the tester.
 
+``scan_en`` and ``scan_mode`` are buffered by location when the chains are
+stitched. ``scan_en`` has a ``BUFx4f`` for every 16 loads at most and a
+``BUFx12f`` for every eight of those, so its slew stays well inside the
+Liberty limit of 320 ps at every pin.
+
 Floorplan
 ---------
 
@@ -329,9 +334,18 @@ Clock tree and power
 
 A trunk runs from the ``dsp_clk`` pin to the die centre and splits into an H
 to four quadrant taps, on M5 to M7 at double width and spacing, in LVT
-``BUFx12f``. The leaves are built by the tree builder below the taps, with the
-clock gates at the top of their leaves. RAM clock pins are disconnected before
-clock tree synthesis and hung on the register tree after it. The pre-loop,
+``BUFx12f``. Each tap feeds its quadrant's free registers through one
+``BUFx12f`` and its clock gates through one ``BUFx12f`` for every three gates,
+which keeps the gates' clock slew under 60 ps at TT. The leaves are built by
+the tree builder below these drivers, with the clock gates at the top of their
+leaves. RAM clock pins are disconnected before clock tree synthesis and hung
+on the register tree after it.
+
+The ``apb_clk`` tree gets delay buffers at its root until its mean arrival is
+within 15 ps of ``dsp_clk``'s. The tester drives both clock pins in phase in
+the ``shift`` mode, so without them the bridge's paths from ``apb_clk`` to
+``dsp_clk`` registers would see the whole difference of the two trees as hold
+skew. The 5.0 ns APB budgets leave room for the added delay. The pre-loop,
 loop and filter-state gates of a branch hang on the same tap, so that the
 loop's launch and capture clocks share all but the last level.
 

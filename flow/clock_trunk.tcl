@@ -6,10 +6,7 @@ set ::trunk_buffer BUFx12f_ASAP7_75t_L
 # The platform estimates clock wires at 51 ohm/um. The long wires of the tree run on M5 and above, at about 19.
 set_wire_rc -clock -layer M5
 
-proc centre {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
+source $::env(FLOW_SCRIPTS)/groups.tcl
 
 # Moves a point that falls on a macro, with a margin, to the macro's side nearest the core centre.
 proc clear_of_macros {x y} {
@@ -117,8 +114,17 @@ for {set quadrant 0} {$quadrant < 4} {incr quadrant} {
   set tap [trunk_cell clock_tap_$quadrant $location]
   [$tap findITerm A] connect $h_net
   set tap_net [drive $tap clock_tap_${quadrant}_net]
-  foreach iterm [entry $gates $quadrant {}] {
-    move_load $iterm $tap_net
+  # A quadrant's gates lie far apart, so the tap feeds them through one driver for each group of three at most, which keeps their clock slew down.
+  set gate_items [lmap iterm [entry $gates $quadrant {}] {list $iterm {*}[centre [$iterm getInst]]}]
+  set group_index 0
+  foreach group [split_groups $gate_items 3] {
+    set driver [trunk_cell clock_gates_${quadrant}_$group_index [group_centre $group]]
+    [$driver findITerm A] connect $tap_net
+    set gates_net [drive $driver clock_gates_${quadrant}_${group_index}_net]
+    foreach item $group {
+      move_load [lindex $item 0] $gates_net
+    }
+    incr group_index
   }
   if {[dict exists $free $quadrant]} {
     lassign $location x y

@@ -56,7 +56,8 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/clock_trunk.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
-export HOLD_SLACK_MARGIN = 10
+# The routed hold at FF came out up to 22 ps below the estimate of the tree stage on short scan paths.
+export HOLD_SLACK_MARGIN = 25
 
 # routing
 export MIN_ROUTING_LAYER = M2

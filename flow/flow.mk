@@ -1,7 +1,7 @@
 FLOW_BUILD ?= $(CURDIR)/build/flow
 FLOW_CONFIG := $(CURDIR)/flow/config.mk
 FLOW_RESULTS = $(FLOW_BUILD)/results/asap7/ibadan_cfr/base
-FLOW_CORES = 4
+FLOW_CORES = 8
 
 # DFFHQx4 has Q but no scan twin, so it is barred. The platform sets DONT_USE_CELLS itself, so the whole list goes on the command line.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
@@ -105,3 +105,18 @@ layout-png:
 	klayout -zz -r scripts/layout_png.py -rd gds=$(FLOW_RESULTS)/6_final.gds -rd png=$(FLOW_BUILD)/ibadan_cfr.png
 
 .PHONY: check-chains check-chains-case check-final clock-report clock-report-case slvt-share slvt-share-case layout-png
+
+# hand-off views
+HANDOFF_DIR = $(CURDIR)/build/handoff
+HANDOFF = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_ODB=$(FLOW_RESULTS)/6_final.odb HANDOFF_SPEF=$(FLOW_RESULTS)/6_final.spef HANDOFF_SDC=$(FUNC_SDC_FILE)
+FUNC_SDC_FILE = $(CURDIR)/constraints/func.sdc
+
+.PHONY: handoff
+handoff: final
+	mkdir -p $(HANDOFF_DIR)
+	$(HANDOFF) HANDOFF_CORNER=ss openroad -no_splash -exit flow/handoff.tcl
+	$(HANDOFF) HANDOFF_CORNER=ff openroad -no_splash -exit flow/handoff.tcl
+	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF_DIR)/ibadan_cfr.gds
+	cp $(FLOW_RESULTS)/6_final.spef $(HANDOFF_DIR)/ibadan_cfr.spef
+	cp constraints/func.sdc constraints/shift.sdc flow/slice_plan $(HANDOFF_DIR)/
+	ls -l $(HANDOFF_DIR)

@@ -123,6 +123,45 @@ for {set round 0} {$round < 6} {incr round} {
 }
 puts "clock balance: $inserted buffers"
 
+# apb_clk against dsp_clk
+# The tester drives both clock pins in phase while the chains shift, so the shorter apb_clk tree gets buffers at its root until its mean arrival is within 15 ps of dsp_clk's. Otherwise the bridge's paths from apb_clk to dsp_clk see the whole difference as hold skew in that mode.
+proc mean_arrival {clock} {
+  set arrivals {}
+  foreach pin [get_pins -quiet -hierarchical */CLK] {
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1 || [get_property [lindex $clocks 0] full_name] ne $clock} continue
+    if {![string match SDF* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+set apb_term [$block findBTerm apb_clk]
+set apb_box [$apb_term getBBox]
+set apb_delays 0
+for {set round 0} {$round < 24} {incr round} {
+  set dsp_mean [mean_arrival dsp_clk]
+  set apb_mean [mean_arrival apb_clk]
+  if {$dsp_mean - $apb_mean <= 15.0} break
+  set port_net [$apb_term getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "apb_clock_delay_$apb_delays"]
+  set below [odb::dbNet_create $block "apb_clock_delay_${apb_delays}_net"]
+  $below setSigType CLOCK
+  foreach iterm [$port_net getITerms] {
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    $iterm disconnect
+    [$inst findITerm $pin] connect $below
+  }
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $below
+  $buffer setLocation [$apb_box xMin] [expr {[$apb_box yMin] - round((2 + $apb_delays) * 0.27 * [$block getDbUnitsPerMicron])}]
+  $buffer setPlacementStatus PLACED
+  incr apb_delays
+  estimate_parasitics -placement
+}
+puts [format "clock: apb_clk %d delay buffers, mean arrival %.1f ps against dsp_clk %.1f ps" $apb_delays $apb_mean $dsp_mean]
+
 # timing repair
 report_worst_slack -max
 report_worst_slack -min

@@ -1,10 +1,7 @@
 set block [ord::get_db_block]
 set chain_count 16
 
-proc centre {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
+source $::env(FLOW_SCRIPTS)/groups.tcl
 
 proc driver {net} {
   foreach iterm [$net getITerms] {
@@ -267,63 +264,45 @@ proc port_buffer {name master} {
   [$buffer findITerm A] connect $net
   return $buffered
 }
-port_buffer scan_mode BUFx2_ASAP7_75t_L
+
+# Builds the tree level by level from the loads up; each level is a list of master and group size.
+proc buffer_tree {net name levels} {
+  set level {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [centre [$iterm getInst]] x y
+    lappend level [list $iterm $x $y]
+  }
+  set count 0
+  set depth 0
+  foreach {master limit} $levels {
+    if {[llength $level] <= $limit} break
+    set next {}
+    foreach group [split_groups $level $limit] {
+      set location [group_centre $group]
+      set buffer [new_cell $master "${name}_${depth}_$count" $location]
+      set group_net [output_net $buffer Y]
+      foreach item $group {
+        set iterm [lindex $item 0]
+        hook [$iterm getInst] [[$iterm getMTerm] getName] $group_net
+      }
+      [$buffer findITerm A] connect $net
+      lappend next [list [$buffer findITerm A] {*}$location]
+      incr count
+    }
+    set level $next
+    incr depth
+  }
+  return $count
+}
 
 # scan_en tree
-# scan_en reaches every flop and clock gate. Its loads are split into tiles of about 48 under a BUFx4f each, and the tiles into a 4 x 4 grid of regions under a BUFx12f each.
-set scan_en [port_buffer scan_en BUFx4f_ASAP7_75t_L]
-set core [$block getCoreArea]
-set core_x0 [$core xMin]
-set core_y0 [$core yMin]
-set core_w [$core dx]
-set core_h [$core dy]
-set tiles_x 12
-set tiles_y 8
-set tile_loads {}
-foreach iterm [$scan_en getITerms] {
-  if {![$iterm isInputSignal]} continue
-  lassign [centre [$iterm getInst]] x y
-  set tile_x [expr {min($tiles_x - 1, max(0, ($x - $core_x0) * $tiles_x / $core_w))}]
-  set tile_y [expr {min($tiles_y - 1, max(0, ($y - $core_y0) * $tiles_y / $core_h))}]
-  dict lappend tile_loads [list $tile_x $tile_y] $iterm
-}
-set region_tiles {}
-set scan_en_buffers 0
-dict for {tile iterms} $tile_loads {
-  lassign $tile tile_x tile_y
-  set sum_x 0
-  set sum_y 0
-  foreach iterm $iterms {
-    lassign [centre [$iterm getInst]] x y
-    incr sum_x $x
-    incr sum_y $y
-  }
-  set location [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
-  set buffer [new_cell BUFx4f_ASAP7_75t_L "scan_en_leaf_${tile_x}_$tile_y" $location]
-  set leaf_net [output_net $buffer Y]
-  foreach iterm $iterms {
-    hook [$iterm getInst] [[$iterm getMTerm] getName] $leaf_net
-  }
-  dict lappend region_tiles [list [expr {$tile_x * 4 / $tiles_x}] [expr {$tile_y * 4 / $tiles_y}]] [list $buffer $location]
-  incr scan_en_buffers
-}
-dict for {region buffers} $region_tiles {
-  set sum_x 0
-  set sum_y 0
-  foreach entry $buffers {
-    lassign [lindex $entry 1] x y
-    incr sum_x $x
-    incr sum_y $y
-  }
-  set location [list [expr {$sum_x / [llength $buffers]}] [expr {$sum_y / [llength $buffers]}]]
-  set buffer [new_cell BUFx12f_ASAP7_75t_L "scan_en_region_[join $region _]" $location]
-  hook $buffer A $scan_en
-  set region_net [output_net $buffer Y]
-  foreach entry $buffers {
-    hook [lindex $entry 0] A $region_net
-  }
-  incr scan_en_buffers
-}
+# scan_en reaches every flop and clock gate. The loads are cut across the longer side of their box, in proportion to the groups on each side, until a group holds 16 at most, each group under a BUFx4f at its centre; the buffers are grouped the same way, 8 to a BUFx12f, up to the port buffer.
+set scan_en_buffers [buffer_tree [port_buffer scan_en BUFx12f_ASAP7_75t_L] scan_en {BUFx4f_ASAP7_75t_L 16 BUFx12f_ASAP7_75t_L 8 BUFx12f_ASAP7_75t_L 8}]
+
+# scan_mode tree
+# scan_mode reaches the scan_out gates at the chain ends, all round the core, and the reset bypasses.
+set scan_mode_buffers [buffer_tree [port_buffer scan_mode BUFx12f_ASAP7_75t_L] scan_mode {BUFx4f_ASAP7_75t_L 4}]
 
 set lengths [lmap chain $ordered {llength $chain}]
-puts "scan chains: $chain_count chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops, $lockups lockup latches, $removed constant cells removed, $scan_en_buffers scan_en buffers"
+puts "scan chains: $chain_count chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops, $lockups lockup latches, $removed constant cells removed, $scan_en_buffers scan_en and $scan_mode_buffers scan_mode buffers"

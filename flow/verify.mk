@@ -15,7 +15,7 @@ $(VERIFY_BUILD)/cells/asap7_%.v:
 	  -e '/ifnone/d' > $@.part
 	mv $@.part $@
 
-.PHONY: xprop xprop-rtl scan-shift
+.PHONY: xprop xprop-rtl scan-shift scan-shift-case
 
 # reset with unknown registers
 XPROP_NETLIST ?= $(FLOW_RESULTS)/1_2_yosys.v
@@ -49,3 +49,11 @@ scan-shift: $(CELL_MODELS)
 	$(IVERILOG) -s scan_shift_tb -o $(VERIFY_BUILD)/scan_shift.vvp scripts/scan_shift/scan_shift_tb.sv $(SCAN_VERILOG) $(CELL_MODELS) $(MACRO_MODELS)
 	vvp -n $(VERIFY_BUILD)/scan_shift.vvp +chains=$(VERIFY_BUILD)/scan_chains.txt | tee $(VERIFY_BUILD)/scan_shift.log
 	grep -q '^SCAN PASS' $(VERIFY_BUILD)/scan_shift.log
+
+# The case ties the SI pin of one flop in chain 3 to 0 in a copy of the netlist. Run with the lengths traced from the good netlist, the shift simulation must fail on chain 3.
+scan-shift-case: scan-shift
+	$(PYTHON) scripts/scan_shift/break_chain.py $(SCAN_VERILOG) --chains $(SCAN_CHAINS) --chain 3 --out $(VERIFY_BUILD)/scan_broken.v
+	$(IVERILOG) -s scan_shift_tb -o $(VERIFY_BUILD)/scan_broken.vvp scripts/scan_shift/scan_shift_tb.sv $(VERIFY_BUILD)/scan_broken.v $(CELL_MODELS) $(MACRO_MODELS)
+	! vvp -n $(VERIFY_BUILD)/scan_broken.vvp +chains=$(VERIFY_BUILD)/scan_chains.txt > $(VERIFY_BUILD)/scan_broken.log
+	grep -q '^SCAN FAIL: chain 3,' $(VERIFY_BUILD)/scan_broken.log
+	@echo "the shift simulation fails on a chain with one SI tied low, as it must"
