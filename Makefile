@@ -29,17 +29,17 @@ ci: model-test bench mutants place check-place early check-floorplan check-floor
 
 # full sign-off
 # Every check runs even when an earlier one fails. A failing own check whose key stands in signoff/pending counts as open, as signoff counts its own rows.
-OWN_CHECKS = scan_shift:scan-shift xprop:xprop final_layout:check-final clock_tree:clock-report slvt_share:slvt-share
+OWN_CHECKS = scan_shift:scan-shift-case xprop:xprop final_layout:check-final clock_tree:clock-report slvt_share:slvt-share
 SIGNOFF_OUT = build/signoff/ibadan_cfr
 SIGNOFF_RECORD ?=
 
-signoff: final
+signoff: eco
 	mkdir -p build/signoff
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT) | tee build/signoff/run.log || status=1; \
 	for entry in $(OWN_CHECKS); do \
 	  key=$${entry%%:*}; target=$${entry#*:}; \
-	  if $(MAKE) --no-print-directory $$target > build/signoff/$$key.log 2>&1; then \
+	  if $(MAKE) --no-print-directory $$target SCAN_RESULTS=$(ECO_RESULTS) > build/signoff/$$key.log 2>&1; then \
 	    echo "PASS  $$key"; \
 	  elif grep -q "^$$key " signoff/pending; then \
 	    echo "OPEN  $$key  (build/signoff/$$key.log)"; \

@@ -80,7 +80,7 @@ Ports
      - in
      - 32
      - ``apb_clk``
-     - write data
+     - write data; every writable field lies in bits 27:0, so bits 31:28 are never read
    * - ``apb_prdata``
      - out
      - 32

@@ -34,6 +34,26 @@ final:
 flow-clean:
 	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(FLOW_BUILD)/objects
 
+# hold ECO on the routed block
+# The flow times and repairs func alone, so the paths that only shift times (scan_in into the first flop of each chain, the reset pins into their synchronisers) are mended on the routed database, at its extracted parasitics, and the block is streamed again as the eco variant.
+ECO_RESULTS = $(FLOW_BUILD)/results/asap7/ibadan_cfr/eco
+# With 10 ps the ECO left scan_in paths 11 ps short at sign-off, whose own extraction of the new wires differs from the flow's.
+ECO_HOLD_MARGIN = 30
+
+.PHONY: eco
+eco: $(ECO_RESULTS)/6_final.gds
+
+$(FLOW_RESULTS)/6_final.gds:
+	$(ORFS) finish
+
+$(ECO_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.gds flow/eco_hold.tcl constraints/shift.sdc
+	mkdir -p $(ECO_RESULTS)
+	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(FLOW_RESULTS)/chains.tsv $(FLOW_RESULTS)/chains_summary.tsv $(FLOW_RESULTS)/slice_slots.tsv $(ECO_RESULTS)/
+	ECO_ODB=$(FLOW_RESULTS)/6_final.odb ECO_SPEF=$(FLOW_RESULTS)/6_final.spef ECO_SDC=$(CURDIR)/constraints/shift.sdc ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  $(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=6_0_eco run
+	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+
 # floorplan and scan targets
 PLATFORM_LEF = $(FLOW_HOME)/platforms/asap7/lef
 FLOORPLAN_CHECK = python3 scripts/check_floorplan.py \
@@ -73,13 +93,15 @@ check-chains-case:
 	@echo "the chain check fails on a recorded order with a flop missing, as it must"
 
 # routed database
+# The DEF goes beside the results, because the flow streams the GDS from its own 6_final.def.
 check-final:
-	FLOW_ODB=$(FLOW_RESULTS)/6_final.odb FLOW_DEF=$(FLOW_RESULTS)/6_final.def openroad -no_splash -exit flow/write_def.tcl
-	$(FLOORPLAN_CHECK) --def $(FLOW_RESULTS)/6_final.def --slots $(FLOW_RESULTS)/slice_slots.tsv --chains $(FLOW_RESULTS)/chains.tsv --only utilization,macros,pins,layers,scan,chains,slots
+	FLOW_ODB=$(ECO_RESULTS)/6_final.odb FLOW_DEF=$(FLOW_BUILD)/check_final.def openroad -no_splash -exit flow/write_def.tcl
+	$(FLOORPLAN_CHECK) --def $(FLOW_BUILD)/check_final.def --slots $(ECO_RESULTS)/slice_slots.tsv --chains $(ECO_RESULTS)/chains.tsv --only utilization,macros,pins,layers,scan,chains,slots
 
 # clock tree
 CLOCK_STAGE ?= 6_final
-CLOCK_REPORT = CLOCK_ODB=$(FLOW_RESULTS)/$(CLOCK_STAGE).odb CLOCK_SDC=constraints/func.sdc CLOCK_SPEF=$(FLOW_RESULTS)/$(CLOCK_STAGE).spef \
+CLOCK_RESULTS ?= $(ECO_RESULTS)
+CLOCK_REPORT = CLOCK_ODB=$(CLOCK_RESULTS)/$(CLOCK_STAGE).odb CLOCK_SDC=constraints/func.sdc CLOCK_SPEF=$(CLOCK_RESULTS)/$(CLOCK_STAGE).spef \
   openroad -no_splash -exit scripts/clock_report.tcl
 
 clock-report:
@@ -93,30 +115,30 @@ clock-report-case:
 
 # threshold voltage mix
 slvt-share:
-	python3 scripts/slvt_share.py $(FLOW_RESULTS)/6_final.v
+	python3 scripts/slvt_share.py $(ECO_RESULTS)/6_final.v
 
 slvt-share-case:
-	! python3 scripts/slvt_share.py $(FLOW_RESULTS)/6_final.v --limit 1 > $(FLOW_BUILD)/slvt_case.log
+	! python3 scripts/slvt_share.py $(ECO_RESULTS)/6_final.v --limit 1 > $(FLOW_BUILD)/slvt_case.log
 	grep -q 'FAIL slvt' $(FLOW_BUILD)/slvt_case.log
 	@echo "the SLVT count fails at a 1% limit, as it must"
 
 # layout picture
 layout-png:
-	klayout -zz -r scripts/layout_png.py -rd gds=$(FLOW_RESULTS)/6_final.gds -rd png=$(FLOW_BUILD)/ibadan_cfr.png
+	klayout -zz -r scripts/layout_png.py -rd gds=$(ECO_RESULTS)/6_final.gds -rd png=$(FLOW_BUILD)/ibadan_cfr.png
 
 .PHONY: check-chains check-chains-case check-final clock-report clock-report-case slvt-share slvt-share-case layout-png
 
 # hand-off views
 HANDOFF_DIR = $(CURDIR)/build/handoff
-HANDOFF = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_ODB=$(FLOW_RESULTS)/6_final.odb HANDOFF_SPEF=$(FLOW_RESULTS)/6_final.spef HANDOFF_SDC=$(FUNC_SDC_FILE)
+HANDOFF = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_ODB=$(ECO_RESULTS)/6_final.odb HANDOFF_SPEF=$(ECO_RESULTS)/6_final.spef HANDOFF_SDC=$(FUNC_SDC_FILE)
 FUNC_SDC_FILE = $(CURDIR)/constraints/func.sdc
 
 .PHONY: handoff
-handoff: final
+handoff: eco
 	mkdir -p $(HANDOFF_DIR)
 	$(HANDOFF) HANDOFF_CORNER=ss openroad -no_splash -exit flow/handoff.tcl
 	$(HANDOFF) HANDOFF_CORNER=ff openroad -no_splash -exit flow/handoff.tcl
-	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF_DIR)/ibadan_cfr.gds
-	cp $(FLOW_RESULTS)/6_final.spef $(HANDOFF_DIR)/ibadan_cfr.spef
+	cp $(ECO_RESULTS)/6_final.gds $(HANDOFF_DIR)/ibadan_cfr.gds
+	cp $(ECO_RESULTS)/6_final.spef $(HANDOFF_DIR)/ibadan_cfr.spef
 	cp constraints/func.sdc constraints/shift.sdc flow/slice_plan $(HANDOFF_DIR)/
 	ls -l $(HANDOFF_DIR)

@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/flow/results/asap7/ibadan_cfr/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/ibadan_cfr/base/6_final.odb"
-gds = "build/flow/results/asap7/ibadan_cfr/base/6_final.gds"
+odb = "build/flow/results/asap7/ibadan_cfr/eco/6_final.odb"
+gds = "build/flow/results/asap7/ibadan_cfr/eco/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -46,6 +46,11 @@ reason = "held from before the request rises until the acknowledge falls, and lo
 scheme = "qualified"
 from = ["u_bridge.ack_error_held", "u_bridge.apb_read_data"]
 reason = "held until the request falls, and taken on the APB side only after the acknowledge synchroniser"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "registers are word-aligned, so the byte lanes of the address are ignored, and no writable field reaches above bit 27"
 
 [[allow]]
 what = "latch"
