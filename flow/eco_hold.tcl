@@ -4,13 +4,23 @@ source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_ODB)
 
-# constraints of the mode to mend, on the routed parasitics
-set ::clock_tree_built 1
-read_sdc $::env(ECO_SDC)
+# routed parasitics, then the constraints of the mode to mend
+# The parasitics go first, because the SDC fixes its port budgets at the mean clock arrival that it finds when it is read.
 source $::env(PLATFORM_DIR)/setRC.tcl
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(ECO_SPEF)
 }
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+
+# Only the paths that shift alone times are mended: scan inputs into SI pins and the reset pins into their synchronisers. Other D pins keep no hold check in this session, because the flow repairs them in func, and a buffer there could cost func setup, which this session cannot see. At a 30 ps margin without this, delay cells landed on a loop path and func setup missed by 24 ps.
+set other_inputs {}
+foreach pin [get_pins -hierarchical */D] {
+  if {![string match {*.stage1*} [get_full_name $pin]]} {
+    lappend other_inputs $pin
+  }
+}
+set_false_path -hold -to $other_inputs
 report_worst_slack -min
 report_worst_slack -max
 
@@ -24,6 +34,7 @@ remove_fillers
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
+# No dont-use list is set here, so the repair may take the HB4xp67 hold cells that the flow bars with every other xp cell. At FF one gives about 34 ps against 13 ps for a BUFx2, for 1.4 times the area.
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
 # Only the new buffers move, a site clear of their neighbours.

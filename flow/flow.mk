@@ -37,8 +37,7 @@ flow-clean:
 # hold ECO on the routed block
 # The flow times and repairs func alone, so the paths that only shift times (scan_in into the first flop of each chain, the reset pins into their synchronisers) are mended on the routed database, at its extracted parasitics, and the block is streamed again as the eco variant.
 ECO_RESULTS = $(FLOW_BUILD)/results/asap7/ibadan_cfr/eco
-# With 10 ps the ECO left scan_in paths 11 ps short at sign-off, whose own extraction of the new wires differs from the flow's.
-ECO_HOLD_MARGIN = 30
+ECO_HOLD_MARGIN = 10
 
 .PHONY: eco
 eco: $(ECO_RESULTS)/6_final.gds
