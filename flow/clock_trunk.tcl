@@ -144,8 +144,8 @@ foreach iterm $loads {
   }
 }
 
-# The trunk and the H are routed at twice the width and spacing on M5 to M7.
-create_ndr -name clock_trunk -width {M5:M7 *2} -spacing {M5:M7 *2}
+# The trunk and the H are routed at three times the width and twice the spacing on M5 to M7. The deck bars widths that are even multiples of the minimum on these layers (M5.W.3, M6.W.3, M7.W.3), and twice the width broke M5.W.3 at two line ends in r08.
+create_ndr -name clock_trunk -width {M5:M7 *3} -spacing {M5:M7 *2}
 foreach name {clock_trunk clock_h} {
   assign_ndr -ndr clock_trunk -net $name
 }
