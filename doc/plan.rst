@@ -333,7 +333,7 @@ Clock tree and power
 --------------------
 
 A trunk runs from the ``dsp_clk`` pin to the die centre and splits into an H
-to four quadrant taps, on M5 to M7 at double width and spacing, in LVT
+to four quadrant taps, on M5 to M7 at three times the width and twice the spacing, in LVT
 ``BUFx12f``. Each tap feeds its quadrant's free registers through one
 ``BUFx12f`` and its clock gates through one ``BUFx12f`` for every three gates,
 which keeps the gates' clock slew under 60 ps at TT. The leaves are built by
@@ -401,3 +401,11 @@ count comes nearest 50,000. With the products in carry-save form each tap of
 both branches adds about 6,600 cells, and four taps place at 47,268 cells
 against 53,834 for five, so ``TAPS`` is 4. Throughput is one sample per branch
 per cycle at every length. The counts are recorded in ``runs/``.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 9f203dc (``TAPS`` = 4). A later change to
+``rtl/`` or ``macros/`` needs a reason from a timing or sign-off report, a
+review finding or a failing test, and that reason goes into its commit
+message.

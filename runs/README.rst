@@ -5,6 +5,9 @@ Each row is one run of the flow on the full design. WNS and TNS are setup at
 SS with 5% OCV and 35 ps uncertainty (ideal clocks before the tree), hold is at
 FF, and area is the standard-cell area reported by the flow at that stage.
 Figures that rest on the RAM macros' typical-only views are estimates.
+``signoff.csv`` holds the main figures of r08 and is written by
+``make signoff SIGNOFF_RECORD=--record``; signoff's ``record`` check compares
+later runs with it.
 
 .. list-table::
    :header-rows: 1
@@ -97,3 +100,25 @@ Figures that rest on the RAM macros' typical-only views are estimates.
      - 0 (router)
      - not recorded
      - not recorded
+   * - r07
+     - c7ef87a
+     - 4
+     - final database and GDS; whole ``make signoff``
+     - +11.6 (met)
+     - 0
+     - +18.5 func FF, -30.6 shift SS
+     - 0
+     - 0 (signoff drc)
+     - 55,071
+     - 6,625 (cells)
+   * - r08
+     - 517d717
+     - 4
+     - final database, hold ECO and GDS; whole ``make signoff``
+     - +22.8 (met)
+     - 0
+     - +15.0 func FF, -11.4 shift SS
+     - 0
+     - 2 (M5.W.3)
+     - 54,986
+     - 6,621 (cells)
