@@ -80,3 +80,7 @@ figure = "die_aspect"
 value = "die_width_um / die_height_um"
 min = 1.59
 max = 1.61
+
+[[goal]]
+figure = "die_area_um2"
+max = 18110
