@@ -44,7 +44,8 @@
       "+test=saturate",
       "+test=release",
       "+test=random"
-    ]
+    ],
+    "defines": ["CFR_REGFILE_COLLIDE"]
   },
   "spec": "doc/plan.rst",
   "model": "model/block.py",

@@ -125,3 +125,19 @@ named by their ``+test`` argument.
        discarded and that the fourth edge is always taken.
      - ``release`` (both release phases, first legal sample at the fourth
        edge)
+   * - R12
+     - At D = 255 the write of slot 2k and the read of slot 2k + 1 meet on
+       one word of the 128x64 register file at the same edge. The design
+       took the unwritten half as returned unchanged, which the macro's views
+       do not state, so a part that returns the word corrupted gives wrong
+       output for a whole symbol.
+     - medium
+     - An even slot's sample waits in a register and the word is written
+       whole at the odd slot, so no delay from 4 to 255 reads a word at the
+       edge that writes it.
+     - ``delays`` (D = 0, 1, 2, 3, 100, 254, 255, bubbles, the D = 255
+       phase starting at an even write slot on branch 0 and an odd one on
+       branch 1), with the bench's define ``CFR_REGFILE_COLLIDE``, under
+       which the register-file model returns the inverted word for a read at
+       the edge that writes it. The same run fails on the r08 RTL (run r09
+       record).

@@ -204,8 +204,13 @@ flags, which keep their input timing. It counts valid samples: output slot n
 carries the data of input sample n - D with the flags of input sample n.
 Slots not written since the dsp reset read as zero, so the output never depends
 on RAM contents from power-up. The delay RAM holds two samples (I and Q, 16
-bits each) per 64-bit word, written half a word at a time, and delays under 4
-are served from bypass registers. A change of D takes effect at once. The
+bits each) per 64-bit word, and delays under 4 are served from bypass
+registers. A sample in an even slot waits in a register for the odd slot's
+sample, and the word is written whole. The register file's views state no
+behaviour for a read of the word being written at the same edge, and with
+whole-word writes no delay from 4 to 255 reads a word at the edge that writes
+it (at D = 255 a half-word write of slot 2k would meet the read of slot
+2k + 1). A change of D takes effect at once. The
 output is defined by the rule above only once D has been stable since before
 the last D samples entered, so firmware changes D while the branch's input is
 idle.
@@ -268,6 +273,14 @@ each branch's datapath, the filter state, the shadow, bound and active
 coefficient registers, the snapshot write bank and the control registers. A
 group whose registers have a reset value has the synchronised reset ORed into
 its gate's enable.
+
+Every RAM has a gate of its own, enabled by its chip enable (for the delay
+RAM, by a word write or a read). The macros' views charge about 1.3 pJ at
+every clock edge whether or not the RAM is enabled, so an ungated coefficient
+or snapshot RAM draws about 2.5 mW while it is idle, which is almost all of
+the time. The gate stands beside the RAM's clock pin and is fed from the
+trunk with the other gates, and buffers below it bring the pin's arrival to
+the registers' mean.
 
 Scan
 ----
@@ -409,3 +422,19 @@ The RTL is frozen at commit 9f203dc (``TAPS`` = 4). A later change to
 ``rtl/`` or ``macros/`` needs a reason from a timing or sign-off report, a
 review finding or a failing test, and that reason goes into its commit
 message.
+
+Two changes were made after the freeze, in one commit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+   * - Whole-word writes to the delay RAM
+     - Review finding R12: at D = 255 the design relied on a read-during-write
+       behaviour that the register file's views do not state.
+   * - A clock gate at every RAM
+     - The static drop check of run r08 failed at the coefficient RAMs
+       (3.03% against 2.5%), where the Liberty power of an idle RAM's clock
+       pin was most of the load, and the specification asks for clock gating
+       throughout.

@@ -20,9 +20,18 @@ module fakeregfile_128x64 (
   end
 
   // registered read, returns the word as before a write on the same edge
+  // The views leave a read of the word being written undefined. The bench defines CFR_REGFILE_COLLIDE, so that such a read returns the word inverted and the design is seen not to rely on it.
   always_ff @(posedge rclk) begin
     if (ren_in) begin
+`ifdef CFR_REGFILE_COLLIDE
+      if (wen_in && waddr_in == raddr_in) begin
+        rdata_out <= ~memory[raddr_in];
+      end else begin
+        rdata_out <= memory[raddr_in];
+      end
+`else
       rdata_out <= memory[raddr_in];
+`endif
     end
   end
 

@@ -146,6 +146,7 @@ module cfr_coef_loader #(
   // coefficient rams: words 0-3 and 4-7 of each set
   cfr_ram_coef u_ram_coef0 (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (ram_enable[0]),
     .write      (ram_write),
     .address    (ram_address),
@@ -155,6 +156,7 @@ module cfr_coef_loader #(
 
   cfr_ram_coef u_ram_coef1 (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (ram_enable[1]),
     .write      (ram_write),
     .address    (ram_address),

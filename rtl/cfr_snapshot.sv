@@ -133,6 +133,7 @@ module cfr_snapshot (
   // snapshot rams
   cfr_ram_snap u_ram_snap_b0_a (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (ram_enable_a[0]),
     .write      (ram_write[0]),
     .address    (ram_address[0]),
@@ -142,6 +143,7 @@ module cfr_snapshot (
 
   cfr_ram_snap u_ram_snap_b0_b (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (ram_enable_b[0]),
     .write      (ram_write[0]),
     .address    (ram_address[0]),
@@ -151,6 +153,7 @@ module cfr_snapshot (
 
   cfr_ram_snap u_ram_snap_b1_a (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (ram_enable_a[1]),
     .write      (ram_write[1]),
     .address    (ram_address[1]),
@@ -160,6 +163,7 @@ module cfr_snapshot (
 
   cfr_ram_snap u_ram_snap_b1_b (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (ram_enable_b[1]),
     .write      (ram_write[1]),
     .address    (ram_address[1]),

@@ -645,7 +645,7 @@ def case_delays(taps):
                 case.set_delay(branch, delay, cycle, cycle + 300)
                 cycle += 300
             phase_start = cycle
-            count = 720 if delay == 100 else 420
+            count = 720 if delay == 100 else 421 if delay == 254 else 420
             if phase:
                 cycle = case.stream(branch, cycle, count, symbol=240, bubble=0.2)
             else:
