@@ -47,6 +47,15 @@ proc entry {dictionary key default} {
   return $default
 }
 
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
 proc move_load {iterm net} {
   set inst [$iterm getInst]
   set pin [[$iterm getMTerm] getName]
@@ -55,13 +64,22 @@ proc move_load {iterm net} {
 }
 
 # RAM clock pins
-# The tree builder would give the RAMs a macro tree of their own, clocked well before the registers. They come off now and join the register tree once it is built.
+# The tree builder would give the RAMs a macro tree of their own, clocked well before the registers. A RAM behind its own clock gate keeps it, and the gate's net gets no tree; any other RAM clock pin comes off now and joins the register tree once it is built.
 set ::ram_clock_pins {}
+set ::ram_gate_nets {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getName] ni {clk wclk rclk} || [$iterm getNet] eq "NULL"} continue
-    lappend ::ram_clock_pins [list [$inst getName] [[$iterm getMTerm] getName] [[$iterm getNet] getName]]
+    set net [$iterm getNet]
+    set gate [driver_of $net]
+    if {$gate ne "NULL" && [string match ICG* [[[$gate getInst] getMaster] getName]]} {
+      if {[$net getName] ni $::ram_gate_nets} {
+        lappend ::ram_gate_nets [$net getName]
+      }
+      continue
+    }
+    lappend ::ram_clock_pins [list [$inst getName] [[$iterm getMTerm] getName] [$net getName]]
     $iterm disconnect
   }
 }
@@ -155,7 +173,10 @@ foreach name {clock_trunk clock_h} {
 set leaf_nets $free_nets
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
-    lappend leaf_nets [[[$inst findITerm GCLK] getNet] getName]
+    set gated [[[$inst findITerm GCLK] getNet] getName]
+    if {$gated ni $::ram_gate_nets} {
+      lappend leaf_nets $gated
+    }
   }
 }
 set ::dsp_leaf_nets $leaf_nets
@@ -179,4 +200,4 @@ foreach name $free_nets {
     }
   }
 }
-puts "clock trunk: [llength $free_nets] taps, [llength $leaf_nets] leaf nets, [llength $::ram_clock_pins] RAM clock pins held back"
+puts "clock trunk: [llength $free_nets] taps, [llength $leaf_nets] leaf nets, [llength $::ram_gate_nets] RAM clock gates, [llength $::ram_clock_pins] RAM clock pins held back"

@@ -29,8 +29,15 @@ add_pdn_stripe -grid snapshot_rams -layer M5 -width 0.12 -spacing 0.072 -pitch 2
 add_pdn_connect -grid snapshot_rams -layers {M4 M5}
 add_pdn_connect -grid snapshot_rams -layers {M5 M6}
 
+# coefficient RAMs
+# Each draws its clock pin's power in 6 um of height, the densest load on the die, so its M4 rails get M5 straps at a quarter of the core pitch and twice as many cuts.
+define_pdn_grid -name coef_rams -voltage_domains CORE -macro -cells fakeram7_64x28 -halo {2.0 2.0 2.0 2.0}
+add_pdn_stripe -grid coef_rams -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offset 0.5
+add_pdn_connect -grid coef_rams -layers {M4 M5}
+add_pdn_connect -grid coef_rams -layers {M5 M6}
+
 # other RAMs
-# With only the core's M5 over them, the coefficient RAMs' pins dropped 26 mV, a third more than any cell, so they get the same straps as the snapshot RAMs.
+# The delay RAMs get the same straps as the snapshot RAMs.
 define_pdn_grid -name rams -voltage_domains CORE -macro -default -halo {2.0 2.0 2.0 2.0}
 add_pdn_stripe -grid rams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
 add_pdn_connect -grid rams -layers {M4 M5}
