@@ -76,6 +76,11 @@ foreach inst [$block getInsts] {
     if {$gate ne "NULL" && [string match ICG* [[[$gate getInst] getMaster] getName]]} {
       if {[$net getName] ni $::ram_gate_nets} {
         lappend ::ram_gate_nets [$net getName]
+        # The RTL's ICGx1 took 150 to 230 ps at SS to drive one or two RAM clock pins of 25 fF each. The gate becomes an ICGx4, which has the same pins, and stands beside the pin before the gates are grouped under the taps.
+        set gate_inst [$gate getInst]
+        $gate_inst swapMaster [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
+        set pin_box [$iterm getBBox]
+        $gate_inst setLocation [$pin_box xMin] [$pin_box yMin]
       }
       continue
     }

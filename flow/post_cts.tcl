@@ -124,44 +124,26 @@ for {set round 0} {$round < 6} {incr round} {
 puts "clock balance: $inserted buffers"
 
 # RAM clock gates
-# Each RAM's own gate hangs on the trunk with the register gates, so its pin is clocked early. The gate moves beside the pin, and buffers go below it until the pin's arrival is near the registers' target, as long as it stays under the ceiling.
-# The RTL's ICGx1 took 150 to 230 ps at SS to drive one or two RAM clock pins of 25 fF each, so these gates become ICGx4, which has the same pins.
-set ram_pins {}
-set strong_gate [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
+# Each RAM's own gate hangs on the trunk with the register gates, so its pin is clocked early. A BUFx12f beside the pin keeps its slew low, and BUFx4f go in above it until the pin's arrival is near the registers' target, as long as it stays under the ceiling.
+set ram_pins [dict create]
+set ram_buffers 0
 foreach name $::ram_gate_nets {
   set net [$block findNet $name]
-  set gate [[driver_of $net] getInst]
-  $gate swapMaster $strong_gate
-  set first ""
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
-      lappend ram_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-      if {$first eq ""} {
-        set first $iterm
-      }
+      dict lappend ram_pins $name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     }
   }
-  place_beside $gate $first
+  split_net $net BUFx12f_ASAP7_75t_L "clock_ram_balance_$ram_buffers"
+  incr ram_buffers
 }
 estimate_parasitics -placement
-set ram_buffers 0
 for {set round 0} {$round < 8} {incr round} {
   set added 0
-  foreach name $::ram_gate_nets {
-    set net [$block findNet $name]
-    set arrivals {}
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend arrivals [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
-      }
-    }
-    set latest [tcl::mathfunc::max {*}$arrivals]
+  dict for {name pins} $ram_pins {
+    set latest [tcl::mathfunc::max {*}[lmap pin $pins {get_property [get_pins $pin] arrival_max_rise}]]
     if {$::balance_target - $latest > 12.0 && $latest + 20.0 < $::balance_ceiling} {
-      set buffer [split_net $net BUFx4f_ASAP7_75t_L "clock_ram_balance_$ram_buffers"]
-      set below [[$buffer findITerm Y] getNet]
-      set index [lsearch -exact $::ram_gate_nets $name]
-      set ::ram_gate_nets [lreplace $::ram_gate_nets $index $index [$below getName]]
+      split_net [$block findNet $name] BUFx4f_ASAP7_75t_L "clock_ram_balance_$ram_buffers"
       incr ram_buffers
       incr added
     }
@@ -169,14 +151,16 @@ for {set round 0} {$round < 8} {incr round} {
   if {$added == 0} break
   estimate_parasitics -placement
 }
-foreach pin $ram_pins {
-  set arrival [get_property [get_pins $pin] arrival_max_rise]
-  puts [format "clock: %s at %.1f ps" $pin $arrival]
-  if {$arrival > $::balance_ceiling} {
-    utl::warn FLW 922 "RAM clock pin $pin arrives after the ceiling"
+dict for {name pins} $ram_pins {
+  foreach pin $pins {
+    set arrival [get_property [get_pins $pin] arrival_max_rise]
+    puts [format "clock: %s at %.1f ps" $pin $arrival]
+    if {$arrival > $::balance_ceiling} {
+      utl::warn FLW 922 "RAM clock pin $pin arrives after the ceiling"
+    }
   }
 }
-puts "clock: $ram_buffers RAM balance buffers"
+puts "clock: $ram_buffers RAM clock buffers"
 
 # apb_clk against dsp_clk
 # The tester drives both clock pins in phase while the chains shift, so the shorter apb_clk tree gets buffers at its root until its mean arrival is within 15 ps of dsp_clk's. Otherwise the bridge's paths from apb_clk to dsp_clk see the whole difference as hold skew in that mode.
@@ -216,6 +200,15 @@ for {set round 0} {$round < 24} {incr round} {
   estimate_parasitics -placement
 }
 puts [format "clock: apb_clk %d delay buffers, mean arrival %.1f ps against dsp_clk %.1f ps" $apb_delays $apb_mean $dsp_mean]
+
+# nets that only shift makes live
+# Case analysis in func holds scan_mode, scan_en and scan_in, so the flow gives the nets behind them no slew or capacitance repair. They are repaired here with the case analysis lifted.
+set test_ports [get_ports {scan_mode scan_en scan_in[*]}]
+unset_case_analysis $test_ports
+estimate_parasitics -placement
+repair_design
+set_case_analysis 0 $test_ports
+estimate_parasitics -placement
 
 # timing repair
 report_worst_slack -max

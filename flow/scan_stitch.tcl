@@ -173,8 +173,8 @@ for {set index 0} {$index < $chain_count} {incr index} {
   set net [output_net $in_buffer Y]
 
   # hold delay on scan_in
-  # The pin's hold budget is taken at the mean clock arrival, and the first flop of a chain can be clocked up to 30 ps after it. One HB4xp67 adds at least 34 ps at FF, early derate included, and shift setup has about 4 ns to spare. Repair must not size it away.
-  set in_delay [new_cell HB4xp67_ASAP7_75t_L "scan_in_delay_$index" [port_location "scan_in\[$index\]"]]
+  # The pin's hold budget is taken at the mean clock arrival, and the first flop of a chain can be clocked up to 30 ps after it. One HB4xp67 adds at least 34 ps at FF, early derate included, and shift setup has about 4 ns to spare. Repair must not size it away, so it stands beside the first flop, and the port buffer drives the long wire.
+  set in_delay [new_cell HB4xp67_ASAP7_75t_L "scan_in_delay_$index" [centre [lindex $members 0]]]
   hook $in_delay A $net
   set net [output_net $in_delay Y]
   $in_delay setDoNotTouch 1
