@@ -24,17 +24,19 @@ mutants:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only mutants,coverage --out build/signoff/mutants
 
 # continuous integration
-ci: model-test bench mutants place check-place early check-floorplan check-floorplan-case xprop scan-shift
-	@echo "ci: 10 passed, 0 failed"
+ci: model-test bench mutants place check-place early check-floorplan check-floorplan-case check-widths check-widths-case xprop scan-shift
+	@echo "ci: 12 passed, 0 failed"
 
 # full sign-off
 # Every check runs even when an earlier one fails. A failing own check whose key stands in signoff/pending counts as open, as signoff counts its own rows.
-OWN_CHECKS = scan_shift:scan-shift-case xprop:xprop final_layout:check-final clock_tree:clock-report slvt_share:slvt-share
+OWN_CHECKS = scan_shift:scan-shift-case xprop:xprop final_layout:check-final clock_tree:clock-report slvt_share:slvt-share handoff_views:check-views
 SIGNOFF_OUT = build/signoff/ibadan_cfr
 SIGNOFF_RECORD ?=
 
+# The hand-off views are built first, because sign-off holds the committed ones to them.
 signoff: eco
 	mkdir -p build/signoff
+	$(MAKE) --no-print-directory handoff > build/signoff/handoff.log 2>&1
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT) | tee build/signoff/run.log || status=1; \
 	for entry in $(OWN_CHECKS); do \

@@ -76,6 +76,23 @@ check-floorplan-case:
 	grep -q 'FAIL pins: in_b0_i\[0\] is on the north edge' $(FLOW_BUILD)/floorplan_case.log
 	@echo "the floorplan check fails on $(FLOORPLAN_CASE) as it must"
 
+# drawn widths against the deck's width rules
+TECH_LEF = $(PLATFORM_LEF)/asap7_tech_1x_201209.lef
+WIDTHS_CASE = tests/cases/widths_double_trunk.tcl
+
+check-widths:
+	python3 scripts/check_widths.py --tech-lef $(TECH_LEF) flow/pdn.tcl flow/clock_trunk.tcl
+
+# The case gives the trunk twice the minimum width, as r08 drew it, and an M5 strap four times it, so the check must fail on both.
+check-widths-case:
+	mkdir -p $(FLOW_BUILD)
+	! python3 scripts/check_widths.py --tech-lef $(TECH_LEF) $(WIDTHS_CASE) > $(FLOW_BUILD)/widths_case.log
+	grep -q 'M5 width 0.048 um is 2 times the minimum' $(FLOW_BUILD)/widths_case.log
+	grep -q 'M5 width 0.096 um is 4 times the minimum' $(FLOW_BUILD)/widths_case.log
+	@echo "the width check fails on an even multiple of the minimum, as it must"
+
+.PHONY: check-widths check-widths-case
+
 early:
 	signoff run signoff/ibadan_cfr.toml --early $(FLOW_RESULTS)/3_place.odb --out build/signoff/ibadan_cfr.early
 
@@ -128,16 +145,76 @@ layout-png:
 .PHONY: check-chains check-chains-case check-final clock-report clock-report-case slvt-share slvt-share-case layout-png
 
 # hand-off views
+# The views are taken from a finished ECO run and never rebuild it, so 'make eco' comes first. Each part is a session of its own, and make -j3 runs them side by side.
 HANDOFF_DIR = $(CURDIR)/build/handoff
-HANDOFF = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_ODB=$(ECO_RESULTS)/6_final.odb HANDOFF_SPEF=$(ECO_RESULTS)/6_final.spef HANDOFF_SDC=$(FUNC_SDC_FILE)
+HANDOFF_INPUTS = $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.spef
+HANDOFF = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_ODB=$(ECO_RESULTS)/6_final.odb HANDOFF_SPEF=$(ECO_RESULTS)/6_final.spef
 FUNC_SDC_FILE = $(CURDIR)/constraints/func.sdc
+HANDOFF_PARTS = handoff-ss handoff-ff handoff-func handoff-shift
 
-.PHONY: handoff
-handoff: eco
-	mkdir -p $(HANDOFF_DIR)
-	$(HANDOFF) HANDOFF_CORNER=ss openroad -no_splash -exit flow/handoff.tcl
-	$(HANDOFF) HANDOFF_CORNER=ff openroad -no_splash -exit flow/handoff.tcl
+.PHONY: handoff $(HANDOFF_PARTS)
+handoff: $(HANDOFF_PARTS)
 	cp $(ECO_RESULTS)/6_final.gds $(HANDOFF_DIR)/ibadan_cfr.gds
 	cp $(ECO_RESULTS)/6_final.spef $(HANDOFF_DIR)/ibadan_cfr.spef
-	cp constraints/func.sdc constraints/shift.sdc flow/slice_plan $(HANDOFF_DIR)/
+	cp flow/slice_plan $(ECO_RESULTS)/slice_slots.tsv $(HANDOFF_DIR)/
 	ls -l $(HANDOFF_DIR)
+
+# Liberty at each corner, and LEF and netlist with SS
+handoff-ss handoff-ff: handoff-%: $(HANDOFF_INPUTS)
+	mkdir -p $(HANDOFF_DIR)
+	$(HANDOFF) HANDOFF_SDC=$(FUNC_SDC_FILE) HANDOFF_CORNER=$* openroad -no_splash -exit flow/handoff.tcl
+
+# SDC of each mode with the port budgets' reference pins written out
+handoff-func handoff-shift: handoff-%: $(HANDOFF_INPUTS)
+	mkdir -p $(HANDOFF_DIR)
+	$(HANDOFF) HANDOFF_SDC=$(CURDIR)/constraints/$*.sdc HANDOFF_OUT=$(HANDOFF_DIR)/$*.sdc openroad -no_splash -exit scripts/handoff_sdc.tcl
+
+# views against sign-off
+# Sign-off's per-corner parasitics are read from HANDOFF_PARASITICS, the views from HANDOFF_DIR and the database from ECO_RESULTS.
+HANDOFF_CHECK_DIR = $(CURDIR)/build/handoff_check
+HANDOFF_PARASITICS = $(CURDIR)/build/signoff/ibadan_cfr/parasitics
+HANDOFF_CHECK_PARTS = check-handoff-ss check-handoff-ff check-handoff-pins check-handoff-func check-handoff-shift
+HANDOFF_COMPARE = python3 scripts/compare_views.py
+
+.PHONY: check-handoff check-handoff-case $(HANDOFF_CHECK_PARTS)
+check-handoff: $(HANDOFF_CHECK_PARTS)
+	$(HANDOFF_COMPARE) \
+	  --timing ss $(HANDOFF_DIR)/ibadan_cfr_ss.lib $(HANDOFF_CHECK_DIR)/signoff_ss.tsv \
+	  --timing ff $(HANDOFF_DIR)/ibadan_cfr_ff.lib $(HANDOFF_CHECK_DIR)/signoff_ff.tsv \
+	  --lef $(HANDOFF_DIR)/ibadan_cfr.lef --pins $(HANDOFF_CHECK_DIR)/pins.tsv \
+	  --sdc func $(HANDOFF_DIR)/func.sdc $(HANDOFF_CHECK_DIR)/func_source.tsv $(HANDOFF_CHECK_DIR)/func_delivered.tsv \
+	  --sdc shift $(HANDOFF_DIR)/shift.sdc $(HANDOFF_CHECK_DIR)/shift_source.tsv $(HANDOFF_CHECK_DIR)/shift_delivered.tsv \
+	  | tee $(HANDOFF_CHECK_DIR)/compare.log
+
+# sign-off's port timing, one corner a session
+check-handoff-ss check-handoff-ff: check-handoff-%:
+	mkdir -p $(HANDOFF_CHECK_DIR)
+	HANDOFF_CORNER=$* HANDOFF_ODB=$(ECO_RESULTS)/6_final.odb HANDOFF_SPEF=$(HANDOFF_PARASITICS)/$(subst ss,SS,$(subst ff,FF,$*)).spef HANDOFF_SDC=$(FUNC_SDC_FILE) \
+	  HANDOFF_OUT=$(HANDOFF_CHECK_DIR)/signoff_$*.tsv openroad -no_splash -exit scripts/handoff_ports.tcl > $(HANDOFF_CHECK_DIR)/signoff_$*.log
+
+check-handoff-pins:
+	mkdir -p $(HANDOFF_CHECK_DIR)
+	HANDOFF_ODB=$(ECO_RESULTS)/6_final.odb HANDOFF_OUT=$(HANDOFF_CHECK_DIR)/pins.tsv openroad -no_splash -exit scripts/handoff_pins.tcl > $(HANDOFF_CHECK_DIR)/pins.log
+
+# port slacks from the source SDC on the database, and from the delivered SDC in a plain sta session on the delivered netlist
+check-handoff-func check-handoff-shift: check-handoff-%:
+	mkdir -p $(HANDOFF_CHECK_DIR)
+	HANDOFF_ODB=$(ECO_RESULTS)/6_final.odb HANDOFF_SPEF=$(HANDOFF_DIR)/ibadan_cfr.spef HANDOFF_SDC=$(CURDIR)/constraints/$*.sdc \
+	  HANDOFF_OUT=$(HANDOFF_CHECK_DIR)/$*_source.tsv openroad -no_splash -exit scripts/handoff_slacks.tcl > $(HANDOFF_CHECK_DIR)/$*_source.log
+	HANDOFF_NETLIST=$(HANDOFF_DIR)/ibadan_cfr.v HANDOFF_SPEF=$(HANDOFF_DIR)/ibadan_cfr.spef HANDOFF_SDC=$(HANDOFF_DIR)/$*.sdc \
+	  HANDOFF_OUT=$(HANDOFF_CHECK_DIR)/$*_delivered.tsv sta -no_splash -exit scripts/handoff_slacks.tcl > $(HANDOFF_CHECK_DIR)/$*_delivered.log
+
+# views against sign-off, then the same check on a LEF with a pin moved
+.PHONY: check-views
+check-views: check-handoff
+	$(MAKE) --no-print-directory check-handoff-case
+
+# The case moves in_b0_i[0] from the west to the north edge in a copy of the LEF, so the pin check must fail and name it.
+HANDOFF_MOVED_PIN = in_b0_i[0]
+check-handoff-case: check-handoff-pins
+	awk -v pin='$(HANDOFF_MOVED_PIN)' '$$1 == "SIZE" { height = $$4 } $$1 == "PIN" { moving = ($$2 == pin) } \
+	  moving && $$1 == "RECT" { $$0 = sprintf("        RECT  1 %g 1.024 %g ;", height - 0.24, height); moving = 0 } 1' \
+	  $(HANDOFF_DIR)/ibadan_cfr.lef > $(HANDOFF_CHECK_DIR)/moved_pin.lef
+	! $(HANDOFF_COMPARE) --only pins --lef $(HANDOFF_CHECK_DIR)/moved_pin.lef --pins $(HANDOFF_CHECK_DIR)/pins.tsv > $(HANDOFF_CHECK_DIR)/moved_pin.log
+	grep -qF 'FAIL pins: $(HANDOFF_MOVED_PIN) is on the north edge' $(HANDOFF_CHECK_DIR)/moved_pin.log
+	@echo "the view check fails on a LEF with $(HANDOFF_MOVED_PIN) on the north edge, as it must"

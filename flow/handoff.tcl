@@ -1,28 +1,54 @@
 # One corner a session: with two loaded, the fast view takes the slow corner's clock-to-output.
+source [file dirname [info script]]/../scripts/handoff_libs.tcl
 set corner $::env(HANDOFF_CORNER)
 set out $::env(HANDOFF_DIR)
-set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-set corner_code [dict get {ss SS ff FF} $corner]
 
-foreach lib [glob $lib_dir/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_{L,R,SL}VT_${corner_code}_nldm_*.lib* $lib_dir/asap7sc7p5t_SEQ_{L,R,SL}VT_${corner_code}_nldm_*.lib] {
-  read_liberty $lib
-}
-foreach ram {fakeram7_64x28 fakeregfile_128x64 fakeram_256x64} {
-  read_liberty $lib_dir/$ram.lib
-}
+read_handoff_libs $corner
 read_db $::env(HANDOFF_ODB)
 
 # constraints as built, without the port drivers
 set ::clock_tree_built 1
 set ::handoff_view 1
 read_sdc $::env(HANDOFF_SDC)
+# The port budgets time the block while the SDC is read, and the timer keeps the net models of that pass, so the parasitics are read afterwards.
 read_spef $::env(HANDOFF_SPEF)
 
-# write_timing_model counts the source latency into the arcs
-set_clock_latency -source 0 [all_clocks]
+# write_timing_model sets the port delays, loads and derates aside, and counts the propagated tree into every arc
 write_timing_model -library_name ibadan_cfr_$corner $out/ibadan_cfr_$corner.lib
 
 if {$corner eq "ss"} {
+  # supply pins on M8 and M9
+  # The grid puts its pins on M9 alone, so the M8 straps become pin shapes of VDD and VSS here, in this session only.
+  set block [ord::get_db_block]
+  set m8 [[ord::get_db_tech] findLayer M8]
+  foreach name {VDD VSS} {
+    set bterm [$block findBTerm $name]
+    if {"M8" in [lmap bpin [$bterm getBPins] { [[lindex [$bpin getBoxes] 0] getTechLayer] getName }]} continue
+    foreach swire [[$block findNet $name] getSWires] {
+      foreach wire [$swire getWires] {
+        if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M8"} continue
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin $m8 [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]
+        $bpin setPlacementStatus FIRM
+      }
+    }
+  }
   write_abstract_lef -bloat_occupied_layers $out/ibadan_cfr.lef
-  write_verilog $out/ibadan_cfr.v
+
+  # netlist without the cells that have only supply pins (fill, decap, taps), as the flow writes it
+  set physical {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      set signals 0
+      foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ni {POWER GROUND}} {
+          incr signals
+        }
+      }
+      if {!$signals} {
+        lappend physical [$master getName]
+      }
+    }
+  }
+  write_verilog -remove_cells $physical $out/ibadan_cfr.v
 }

@@ -1,0 +1,338 @@
+#!/usr/bin/env python3
+import argparse
+import re
+import sys
+from bisect import bisect_left
+
+# tolerances
+# The views carry no derate, since write_timing_model sets the SDC's 5% aside, and a lumped output table misses the wire resistance under the outside load, so a figure may differ by 6% of the delay it spans plus 6 ps.
+SPAN_SHARE = 0.06
+TIMING_FLOOR_PS = 6.0
+# Both LEF and database are on a 1 nm grid.
+PIN_UM = 0.001
+# Both SDC sessions time the same cells and parasitics, so only write_sdc's rounding to 0.1 fs may separate them.
+SLACK_PS = 0.01
+
+SECTIONS = ("timing", "pins", "sdc")
+
+
+class Unreadable(Exception):
+    pass
+
+
+def port_group(port):
+    name = re.sub(r"\[\d+\]$", "", port)
+    match = re.match(r"(in_b\d|out_b\d)_", name)
+    if match:
+        return match.group(1) + "_*"
+    if name.startswith("apb_p"):
+        return "apb_p*"
+    return name
+
+
+def read_tsv(path):
+    try:
+        with open(path) as handle:
+            lines = [line.rstrip("\n").split("\t") for line in handle if line.strip()]
+    except OSError as error:
+        raise Unreadable(f"{path}: {error.strerror}")
+    if len(lines) < 2:
+        raise Unreadable(f"{path}: no rows")
+    header = lines[0]
+    return [dict(zip(header, line)) for line in lines[1:]]
+
+
+# Liberty
+
+def read_liberty(path):
+    """Setup and hold margins and clock-to-output tables of every port, in ps."""
+    try:
+        text = open(path).read()
+    except OSError as error:
+        raise Unreadable(f"{path}: {error.strerror}")
+    if not re.search(r'time_unit\s*:\s*"1ps"', text):
+        raise Unreadable(f"{path}: time unit is not 1ps")
+    if not re.search(r"capacitive_load_unit\s*\(1,\s*fF\)", text):
+        raise Unreadable(f"{path}: capacitance unit is not 1fF")
+
+    arcs = {}
+    groups = []
+    port = None
+    timing = None
+    for line in text.splitlines():
+        line = line.strip()
+        if line.endswith("{"):
+            name = re.match(r"(\w+)", line).group(1)
+            groups.append(name)
+            if match := re.match(r'pin\("([^"]+)"\)', line):
+                port = match.group(1)
+                arcs[(port, None, "capacitance")] = 0.0
+            elif name == "timing":
+                timing = {"tables": {}}
+            elif timing is not None:
+                timing["tables"][name] = {}
+        elif line == "}":
+            if groups.pop() == "timing":
+                add_arc(arcs, port, timing)
+                timing = None
+        elif timing is not None and groups[-1] in timing["tables"]:
+            if match := re.match(r'(index_1|values)\("([^"]*)"\)', line):
+                timing["tables"][groups[-1]][match.group(1)] = [float(value) for value in match.group(2).split(",")]
+        elif timing is not None and (match := re.match(r'(\w+)\s*:\s*"?([^";]+)"?;', line)):
+            timing[match.group(1)] = match.group(2)
+        elif groups and groups[-1] == "pin" and (match := re.match(r"capacitance\s*:\s*([-\d.eE]+)", line)):
+            arcs[(port, None, "capacitance")] = float(match.group(1))
+    capacitance = {key[0]: arcs.pop(key) for key in list(arcs) if key[2] == "capacitance"}
+    if not arcs:
+        raise Unreadable(f"{path}: no port arcs")
+    return arcs, capacitance
+
+
+def add_arc(arcs, port, timing):
+    kind = timing.get("timing_type", "")
+    clock = timing.get("related_pin")
+    if kind in ("setup_rising", "setup_falling", "hold_rising", "hold_falling"):
+        values = [table["values"][0] for name, table in timing["tables"].items() if name.endswith("constraint")]
+        arcs[(port, clock, kind.split("_")[0])] = max(values)
+    elif kind in ("rising_edge", "falling_edge"):
+        tables = [table for name, table in timing["tables"].items() if name.startswith("cell_")]
+        arcs[(port, clock, "clock_to_output")] = tables
+
+
+def at_load(tables, load):
+    """The slower edge at the load, interpolated along the table as a timer does."""
+    delays = []
+    for table in tables:
+        index, values = table.get("index_1"), table["values"]
+        if not index or len(index) == 1:
+            delays.append(values[0])
+            continue
+        at = min(max(bisect_left(index, load), 1), len(index) - 1)
+        x0, x1, y0, y1 = index[at - 1], index[at], values[at - 1], values[at]
+        delays.append(y0 + (y1 - y0) * (load - x0) / (x1 - x0))
+    return max(delays)
+
+
+def compare_timing(corner, liberty_path, signoff_path, rows, failures):
+    arcs, capacitance = read_liberty(liberty_path)
+    measured = {(row["port"], row["clock"], row["check"]): row for row in read_tsv(signoff_path)}
+    worst = {}
+    for key in sorted(set(arcs) | set(measured)):
+        port, clock, check = key
+        if key not in arcs or key not in measured:
+            where = "view" if key not in arcs else "sign-off"
+            failures.append(f"timing {corner}: {check} of {port} against {clock} is missing in the {where}")
+            continue
+        row = measured[key]
+        signoff = float(row["figure_ps"])
+        if check == "clock_to_output":
+            # A timer adds the output pin's capacitance (the block's own net) to the load before it reads the table.
+            view = at_load(arcs[key], capacitance[port] + float(row["load_ff"]))
+        else:
+            view = arcs[key]
+        limit = SPAN_SHARE * abs(float(row["span_ps"])) + TIMING_FLOOR_PS
+        difference = view - signoff
+        if abs(difference) > limit:
+            failures.append(f"timing {corner}: {check} of {port} against {clock} is {view:.1f} ps in the view and {signoff:.1f} ps at sign-off")
+        group = (check, port_group(port), clock)
+        if group not in worst or abs(difference) / limit > abs(worst[group][3]) / worst[group][4]:
+            worst[group] = (port, view, signoff, difference, limit)
+    for (check, group, clock), (port, view, signoff, difference, limit) in sorted(worst.items()):
+        rows.append((f"{check} ({clock})", group, port, corner.upper(), f"{view:.1f}", f"{signoff:.1f}",
+                     f"{difference:+.1f}", f"{limit:.1f}", abs(difference) <= limit))
+
+
+# LEF and database pins
+
+def read_lef(path):
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        raise Unreadable(f"{path}: {error.strerror}")
+    size = None
+    pins = {}
+    obstructions = set()
+    pin = None
+    layer = None
+    in_obstruction = False
+    for line in lines:
+        words = line.replace(";", " ").split()
+        if not words:
+            continue
+        if words[0] == "SIZE":
+            size = (float(words[1]), float(words[3]))
+        elif words[0] == "PIN":
+            pin = words[1]
+            pins[pin] = []
+        elif words[0] == "END" and len(words) > 1 and words[1] == pin:
+            pin = None
+        elif words[0] == "OBS":
+            in_obstruction = True
+        elif words[0] == "LAYER":
+            layer = words[1]
+            if in_obstruction:
+                obstructions.add(layer)
+        elif words[0] == "RECT" and pin is not None:
+            pins[pin].append((layer, tuple(float(value) for value in words[1:5])))
+        elif words[0] == "END" and in_obstruction:
+            in_obstruction = False
+    if size is None or not pins:
+        raise Unreadable(f"{path}: no SIZE or no pins")
+    return size, pins, obstructions
+
+
+def read_pins(path):
+    die = None
+    ports = {}
+    straps = {}
+    for row in read_tsv(path):
+        box = tuple(float(row[key]) for key in ("x0", "y0", "x1", "y1"))
+        if row["kind"] == "die":
+            die = box
+        elif row["kind"] == "port":
+            ports.setdefault(row["name"], []).append((row["layer"], box))
+        elif row["kind"] == "strap":
+            straps.setdefault(row["name"], []).append((row["layer"], box))
+    if die is None or not ports:
+        raise Unreadable(f"{path}: no die area or no ports")
+    origin = die[:2]
+    shift = lambda shapes: [(layer, (x0 - origin[0], y0 - origin[1], x1 - origin[0], y1 - origin[1])) for layer, (x0, y0, x1, y1) in shapes]
+    size = (die[2] - die[0], die[3] - die[1])
+    return size, {name: shift(shapes) for name, shapes in ports.items()}, {name: shift(shapes) for name, shapes in straps.items()}
+
+
+def side(box, size):
+    x0, y0, x1, y1 = box
+    sides = [name for name, touches in (("west", x0 <= PIN_UM), ("east", x1 >= size[0] - PIN_UM),
+                                        ("south", y0 <= PIN_UM), ("north", y1 >= size[1] - PIN_UM)) if touches]
+    return "/".join(sides) or "inside"
+
+
+def rounded(shapes):
+    return sorted((layer, tuple(round(value / PIN_UM) for value in box)) for layer, box in shapes)
+
+
+def compare_pins(lef_path, pins_path, rows, failures):
+    lef_size, lef_pins, obstructions = read_lef(lef_path)
+    die_size, ports, straps = read_pins(pins_path)
+    if max(abs(a - b) for a, b in zip(lef_size, die_size)) > PIN_UM:
+        failures.append(f"pins: the LEF's size {lef_size} differs from the die {die_size}")
+
+    worst = {}
+    for name in sorted(set(ports) | set(lef_pins)):
+        if name not in ports or name not in lef_pins:
+            failures.append(f"pins: {name} is missing in the {'database' if name not in ports else 'LEF'}")
+            continue
+        if name in straps:
+            expected = rounded(ports[name] + straps[name])
+            found = rounded(lef_pins[name])
+            layers = sorted({layer for layer, _ in lef_pins[name]})
+            good = expected == found and {"M8", "M9"} <= set(layers)
+            if not good:
+                failures.append(f"pins: supply {name} has {len(found)} shapes on {' '.join(layers)} in the LEF, {len(expected)} in the database")
+            rows.append(("supply pin", name, name, "-", f"{len(found)} on {' '.join(layers)}", f"{len(expected)}", "-", "exact", good))
+            continue
+        (lef_layer, lef_box), (db_layer, db_box) = lef_pins[name][0], ports[name][0]
+        lef_side, db_side = side(lef_box, lef_size), side(db_box, die_size)
+        if len(lef_pins[name]) != len(ports[name]) or lef_layer != db_layer or lef_side != db_side:
+            failures.append(f"pins: {name} is on the {lef_side} edge on {lef_layer} in the LEF and on the {db_side} edge on {db_layer} in the database")
+            rows.append(("pin", port_group(name), name, "-", f"{lef_side} {lef_layer}", f"{db_side} {db_layer}", "-", "same", False))
+            continue
+        distance = max(abs((a0 + a1) - (b0 + b1)) / 2 for a0, a1, b0, b1 in
+                       ((lef_box[0], lef_box[2], db_box[0], db_box[2]), (lef_box[1], lef_box[3], db_box[1], db_box[3])))
+        if distance > PIN_UM:
+            failures.append(f"pins: {name} is {distance:.3f} um from its database position")
+        group = port_group(name)
+        if group not in worst or distance > worst[group][0]:
+            worst[group] = (distance, name, f"{lef_side} {lef_layer}", f"{db_side} {db_layer}")
+    for group, (distance, name, lef_place, db_place) in sorted(worst.items()):
+        rows.append(("pin position", group, name, "-", lef_place, db_place, f"{distance:.3f} um", f"{PIN_UM} um", distance <= PIN_UM))
+
+    routed = {f"M{number}" for number in range(1, 10)}
+    good = routed <= obstructions
+    if not good:
+        failures.append(f"pins: the LEF obstructs only {' '.join(sorted(obstructions)) or 'nothing'}")
+    rows.append(("obstruction", "M1 to M9", "-", "-", f"{len(obstructions & routed)} layers", "9 layers", "-", "all", good))
+
+
+# delivered SDC
+
+def compare_sdc(mode, sdc_path, source_path, delivered_path, rows, failures):
+    try:
+        text = open(sdc_path).read()
+    except OSError as error:
+        raise Unreadable(f"{sdc_path}: {error.strerror}")
+    helpers = re.findall(r"^\s*source\b.*$|\b(?:at_mean_arrival|mean_clock_arrival)\b", text, re.MULTILINE)
+    if helpers:
+        failures.append(f"sdc {mode}: {sdc_path} still calls {helpers[0].strip()}")
+    rows.append(("stands alone", mode, sdc_path.rsplit("/", 1)[-1], "-", f"{len(helpers)} calls", "0 calls", "-", "none", not helpers))
+
+    source = {(row["port"], row["corner"]): row for row in read_tsv(source_path)}
+    delivered = {(row["port"], row["corner"]): row for row in read_tsv(delivered_path)}
+    worst = {}
+    for key in sorted(set(source) | set(delivered)):
+        port, corner = key
+        for check in ("setup_ps", "hold_ps"):
+            if key not in source or key not in delivered:
+                failures.append(f"sdc {mode}: {port} at {corner} is missing in the {'source' if key not in source else 'delivered'} session")
+                break
+            theirs, ours = source[key][check], delivered[key][check]
+            if "-" in (theirs, ours):
+                if theirs != ours:
+                    failures.append(f"sdc {mode}: {check[:-3]} of {port} at {corner} is {ours} with the delivered SDC and {theirs} with the source")
+                continue
+            difference = float(ours) - float(theirs)
+            if abs(difference) > SLACK_PS:
+                failures.append(f"sdc {mode}: {check[:-3]} slack of {port} at {corner} is {float(ours):.3f} ps delivered and {float(theirs):.3f} ps from the source")
+            group = (check[:-3], corner)
+            if group not in worst or abs(difference) > abs(worst[group][3]):
+                worst[group] = (port, float(ours), float(theirs), difference)
+    if not worst:
+        raise Unreadable(f"{source_path}: no port slacks")
+    ports = len({port for port, _ in source})
+    for (check, corner), (port, ours, theirs, difference) in sorted(worst.items()):
+        rows.append((f"{check} slack", f"{mode}, {ports} ports", port, corner.upper(), f"{ours:.3f}", f"{theirs:.3f}",
+                     f"{difference:+.3f}", f"{SLACK_PS}", abs(difference) <= SLACK_PS))
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Compare the hand-off views with sign-off.")
+    parser.add_argument("--timing", nargs=3, action="append", default=[], metavar=("CORNER", "LIBERTY", "SIGNOFF_TSV"))
+    parser.add_argument("--lef")
+    parser.add_argument("--pins", help="database ports from scripts/handoff_pins.tcl")
+    parser.add_argument("--sdc", nargs=4, action="append", default=[], metavar=("MODE", "SDC", "SOURCE_TSV", "DELIVERED_TSV"))
+    parser.add_argument("--only", default=",".join(SECTIONS), help="sections to run: " + ", ".join(SECTIONS))
+    args = parser.parse_args()
+
+    sections = args.only.split(",")
+    rows, failures = [], []
+    jobs = []
+    if "timing" in sections:
+        jobs += [("timing", compare_timing, entry) for entry in args.timing] or [("timing", None, None)]
+    if "pins" in sections:
+        jobs += [("pins", compare_pins, (args.lef, args.pins))] if args.lef and args.pins else [("pins", None, None)]
+    if "sdc" in sections:
+        jobs += [("sdc", compare_sdc, entry) for entry in args.sdc] or [("sdc", None, None)]
+    for section, compare, entry in jobs:
+        if compare is None:
+            failures.append(f"{section}: no inputs given, so the section cannot run")
+            continue
+        try:
+            compare(*entry, rows, failures)
+        except (Unreadable, KeyError, ValueError, IndexError) as error:
+            failures.append(f"{section}: cannot read {error}")
+
+    header = ("check", "ports", "worst port", "corner", "view", "sign-off", "difference", "limit", "result")
+    table = [header] + [row[:-1] + ("ok" if row[-1] else "FAIL",) for row in rows]
+    widths = [max(len(str(row[column])) for row in table) for column in range(len(header))]
+    for row in table:
+        print("  ".join(str(value).ljust(width) for value, width in zip(row, widths)).rstrip())
+    print()
+    for failure in failures:
+        print("FAIL", failure)
+    print(f"{len(rows)} rows, {len(failures)} failures")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
