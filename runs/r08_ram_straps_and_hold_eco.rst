@@ -118,6 +118,8 @@ now asks for three times the width, which has not been run.
      - 64.1 mW
      - 64.1 mW
 
-The hand-off views were written by ``make handoff`` from the ECO database
-(SS and FF Liberty each in a session of their own); they come from a run that
-does not sign off.
+The hand-off views were written by ``make handoff`` (SS and FF Liberty each
+in a session of their own) before the third ECO attempt, so they do not match
+the final ECO database that sign-off read: their SPEF and GDS differ from it,
+and the Liberty area is 10,077.0 um2 against 10,167.5 um2. They also come from
+a run that does not sign off, and were not handed over.
