@@ -26,6 +26,7 @@ report_worst_slack -max
 
 # hold repair
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [$inst getLocation]
@@ -34,6 +35,53 @@ remove_fillers
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
+
+# far clock sinks
+# The tree builder clustered a few control registers with leaves 80 um away (set_now and bound_set of each branch in r09), and their clock slew at TT reached 70 ps against 60. Registers more than 50 um from their leaf driver get a BUFx4f of their own at their centroid.
+set far_limit [expr {50 * $dbu}]
+set far_index 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq ""} continue
+  lassign [$driver getLocation] driver_x driver_y
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || ![string match SDF* [[[$iterm getInst] getMaster] getName]]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $far_limit} {
+      lappend far $iterm
+    }
+  }
+  if {$far eq {}} continue
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $far {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L] "clock_far_$far_index"]
+  set below [odb::dbNet_create $block "clock_far_${far_index}_net"]
+  $below setSigType CLOCK
+  foreach iterm $far {
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    $iterm disconnect
+    [$inst findITerm $pin] connect $below
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $below
+  $buffer setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+  $buffer setPlacementStatus PLACED
+  puts "eco: [llength $far] sinks of [$net getName] moved under clock_far_$far_index"
+  incr far_index
+}
 # No dont-use list is set here, so the repair may take the HB4xp67 hold cells that the flow bars with every other xp cell. At FF one gives about 34 ps against 13 ps for a BUFx2, for 1.4 times the area.
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
@@ -86,7 +134,19 @@ if {[catch {detailed_route {*}$route_args} message]} {
 }
 
 # fill and supplies
+# global_connect leaves dont-touch cells alone, such as the scan_in hold delays, so their supply pins are tied here.
 filler_placement $::env(FILL_CELLS)
 global_connect
+set tied 0
+foreach inst [$block getInsts] {
+  foreach supply {VDD VSS} {
+    set iterm [$inst findITerm $supply]
+    if {$iterm ne "NULL" && [$iterm getNet] eq "NULL"} {
+      $iterm connect [$block findNet $supply]
+      incr tied
+    }
+  }
+}
+puts "eco: $tied supply pins tied"
 check_placement
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
