@@ -134,7 +134,7 @@ if {[catch {detailed_route {*}$route_args} message]} {
 }
 
 # fill and supplies
-# global_connect leaves dont-touch cells alone, such as the scan_in hold delays, so their supply pins are tied here.
+# global_connect leaves dont-touch cells alone, such as the scan_in hold delays, so their supply pins are tied here with the mark lifted for a moment.
 filler_placement $::env(FILL_CELLS)
 global_connect
 set tied 0
@@ -142,7 +142,10 @@ foreach inst [$block getInsts] {
   foreach supply {VDD VSS} {
     set iterm [$inst findITerm $supply]
     if {$iterm ne "NULL" && [$iterm getNet] eq "NULL"} {
+      set held [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
       $iterm connect [$block findNet $supply]
+      $inst setDoNotTouch $held
       incr tied
     }
   }
