@@ -3,7 +3,7 @@ Ibadan-CFR interface
 
 This document gives what is seen at the ports and in the registers of
 ``ibadan_cfr``, enough to verify the block from. Its function is given in the
-specification (``doc/plan.rst``).
+Ibadan-CFR specification.
 
 Ports
 -----

@@ -351,8 +351,14 @@ to four quadrant taps, on M5 to M7 at three times the width and twice the spacin
 ``BUFx12f`` and its clock gates through one ``BUFx12f`` for every three gates,
 which keeps the gates' clock slew under 60 ps at TT. The leaves are built by
 the tree builder below these drivers, with the clock gates at the top of their
-leaves. RAM clock pins are disconnected before clock tree synthesis and hung
-on the register tree after it.
+leaves. Each RAM's own gate is an ``ICGx4`` beside the RAM's clock pin,
+grouped with the other gates under its tap, and is left out of the tree
+builder's nets. After the tree a ``BUFx12f`` drives the pin and ``BUFx4f``
+go in above it until the pin's arrival is near the registers' mean, so the
+RAMs are clocked with the registers they exchange data with. The ECO on the
+routed block gives any register more than 50 um from its leaf driver a
+``BUFx4f`` at its group's centroid, because the tree builder can cluster a
+few registers with a distant leaf.
 
 The ``apb_clk`` tree gets delay buffers at its root until its mean arrival is
 within 15 ps of ``dsp_clk``'s. The tester drives both clock pins in phase in
@@ -382,9 +388,20 @@ Skew at the port registers is budgeted at 30 ps.
 
 The grid has M1 and M2 rails, M5 vertical and M6 horizontal straps, short M7
 straps under the M8 mesh, and M8 and M9 meshes, with the block's supply pins
-on M9. The straps are denser over the snapshot RAMs, which carry 16 of the
-23.2 mW of stated macro power (4 x 4.0, 2 x 3.0 and 2 x 0.6 mW). The static
-drop limit is 2.5% per rail.
+on M9. The straps are denser over the RAMs: M5 at 2.7 um over the snapshot
+and delay RAMs, which carry 22 of the 23.2 mW of stated macro power (4 x 4.0,
+2 x 3.0 and 2 x 0.6 mW), and at 1.35 um over the small coefficient RAMs, whose
+current enters through the rails of a 14.6 x 6 um macro. The static drop limit
+is 2.5% per rail.
+
+Widths drawn by the flow on M4 to M7 must not be even multiples of the
+layer's minimum width (rules M4.W.3 to M7.W.3). The straps are 5, 9 and 17
+times the minimum on M5, M6 and M7, and the trunk's rule three times it.
+
+Each ``scan_in`` passes an ``HB4xp67`` beside its chain's first flop. The
+port's hold budget counts from the mean clock arrival, the first flop can be
+clocked up to 30 ps after it, and one delay cell gives at least 34 ps at FF,
+early derate included, while shift setup has about 4 ns to spare.
 
 Timing budget
 -------------

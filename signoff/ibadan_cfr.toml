@@ -62,3 +62,23 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after placement"
+
+[[rebuilt]]
+committed = "handoff/ibadan_cfr.lef"
+built = "build/handoff/ibadan_cfr.lef"
+
+[[rebuilt]]
+committed = "handoff/ibadan_cfr_*.lib"
+built = "build/handoff/ibadan_cfr_*.lib"
+
+[[rebuilt]]
+committed = "handoff/*.sdc"
+built = "build/handoff/*.sdc"
+
+[[rebuilt]]
+committed = "handoff/slice_plan"
+built = "build/handoff/slice_plan"
+
+[[rebuilt]]
+committed = "handoff/slice_slots.tsv"
+built = "build/handoff/slice_slots.tsv"
