@@ -5,7 +5,7 @@ Each row is one run of the flow on the full design. WNS and TNS are setup at
 SS with 5% OCV and 35 ps uncertainty (ideal clocks before the tree), hold is at
 FF, and area is the standard-cell area reported by the flow at that stage.
 Figures that rest on the RAM macros' typical-only views are estimates.
-``signoff.csv`` holds the main figures of r08 and is written by
+``signoff.csv`` holds the main figures of r09 and is written by
 ``make signoff SIGNOFF_RECORD=--record``; signoff's ``record`` check compares
 later runs with it.
 
@@ -122,3 +122,25 @@ later runs with it.
      - 2 (M5.W.3)
      - 54,986
      - 6,621 (cells)
+   * - r09
+     - ca28dff (flow 7bb91a7)
+     - 4
+     - final database, ECO and GDS; whole ``make signoff``, SIGNOFF PASS
+     - +16.1 (met)
+     - 0
+     - +16.9 func FF, +13.4 shift FF
+     - 0
+     - 0
+     - 55,004
+     - 6,611 (cells)
+   * - release 1.0
+     - 2ee8639, a clean clone
+     - 4
+     - ``make signoff`` and ``signoff run --release``, SIGNOFF PASS
+     - +16.1 (met)
+     - 0
+     - +16.9 func FF, +13.4 shift FF
+     - 0
+     - 0
+     - 55,004
+     - 6,611 (cells)
