@@ -145,6 +145,7 @@ foreach inst [$block getInsts] {
       set held [$inst isDoNotTouch]
       $inst setDoNotTouch 0
       $iterm connect [$block findNet $supply]
+      $iterm setSpecial
       $inst setDoNotTouch $held
       incr tied
     }

@@ -177,9 +177,11 @@ for {set index 0} {$index < $chain_count} {incr index} {
   set in_delay [new_cell HB4xp67_ASAP7_75t_L "scan_in_delay_$index" [centre [lindex $members 0]]]
   hook $in_delay A $net
   set net [output_net $in_delay Y]
-  # global_connect skips dont-touch cells, so the supplies are tied first
+  # global_connect skips dont-touch cells, so the supplies are tied first, as special connections like the ones it makes
   foreach supply {VDD VSS} {
-    [$in_delay findITerm $supply] connect [$block findNet $supply]
+    set supply_pin [$in_delay findITerm $supply]
+    $supply_pin connect [$block findNet $supply]
+    $supply_pin setSpecial
   }
   $in_delay setDoNotTouch 1
 
