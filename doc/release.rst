@@ -127,3 +127,14 @@ Known weaknesses
   to 169.344 x 105.840 um.
 
 Nothing is open: ``signoff/pending`` is empty.
+
+After the release
+-----------------
+
+CI's check of the placed database found the supply pins of the 16 ``scan_in``
+delays on no net, because ``global_connect`` skips dont-touch cells and at
+2ee8639 only the ECO tied them. Commits 075e41e and b5e31bb tie them where the
+cells are made, as special connections. The placed DEF of b5e31bb has the same
+components and signal nets as that of r09, so the stages after placement see
+the same design; the flow of b5e31bb was run through placement in CI and was
+not run again to GDS or signed off.

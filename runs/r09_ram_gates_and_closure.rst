@@ -123,7 +123,10 @@ leaf driver a ``BUFx4f`` at its group's centroid (seven buffers over 19
 registers), and ties supply pins that ``global_connect`` left open. Its first
 run stopped at that last step (ODB-0369: a dont-touch cell's pin cannot be
 connected), so the mark is now lifted while the pin is tied, and the ECO was
-run again from the routed database.
+run again from the routed database. After the release, CI's placed-database
+check found the same open pins at placement, so they are now tied, as special
+connections, where the cells are made (``flow/scan_stitch.tcl``, b5e31bb). The
+placed DEF of that commit has the same components and signal nets as r09's.
 
 Sign-off
 --------

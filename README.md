@@ -14,7 +14,10 @@ synthesis to GDS with the scripted ECO, and `make signoff` gave SIGNOFF PASS
 (29 checks passed) with every own check passing and `signoff/pending` empty.
 Release 1.0 is commit 2ee8639: a clean clone built with `make signoff` and then
 `signoff run signoff/ibadan_cfr.toml --release` gave SIGNOFF PASS as well
-(`runs/release_1_0.rst`, `doc/release.rst`). RTL freeze is at 9f203dc; two
+(`runs/release_1_0.rst`, `doc/release.rst`). Later commits tie the supply
+pins of the `scan_in` hold delays at stitching instead of in the ECO; their
+placed design has the same components and signal nets as r09, and they were
+not run again to GDS. RTL freeze is at 9f203dc; two
 changes followed it, for review finding R12 and for the static drop, as the
 specification's section RTL freeze states.
 
