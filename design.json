@@ -3,6 +3,7 @@
   "files": [
     "rtl/cfr_sync.sv",
     "rtl/cfr_clock_gate.sv",
+    "rtl/cfr_tie.sv",
     "rtl/cfr_ram_delay.sv",
     "rtl/cfr_ram_coef.sv",
     "rtl/cfr_ram_snap.sv",

@@ -150,6 +150,10 @@ at the first ``apb_clk`` edge after the rise always ends so, and one that it
 starts at the fourth edge or later is carried out. An unmapped address ends
 with PSLVERR and reads as zero. A write to a read-only field is ignored.
 
+The version field of ID and the spare bits of BRIDGE are driven by tie cells,
+so a revision made in metal alone can change them. Release 1.0 read version 1
+and release 1.1 reads version 2. Software must ignore the spare bits.
+
 Register map
 ------------
 
@@ -164,13 +168,13 @@ Register map
    * - 0x0000
      - ID
      - RO
-     - 0x43465210 + TAPS
-     - [31:8] 0x434652, [7:4] version 1, [3:0] ``TAPS``
+     - 0x43465220 + TAPS
+     - [31:8] 0x434652, [7:4] version 2, [3:0] ``TAPS``
    * - 0x0004
      - BRIDGE
      - RO
      - 0
-     - [0] dsp side ready
+     - [0] dsp side ready, [3:1] spare, read 0
    * - 0x0100 + 0x100 b
      - CTRL
      - RW

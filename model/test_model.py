@@ -187,7 +187,7 @@ def test_coefficient_word_layout():
 
 def test_registers_and_status():
     block = IbadanCfr(taps=5)
-    assert block.read(reg.ID) == (0x43465215, 0)
+    assert block.read(reg.ID) == (0x43465225, 0)
     assert block.read(reg.branch_register(1, reg.GAIN)) == (0x400, 0)
     assert block.read(0x0120) == (0, 1)
     assert block.write(0x1200, 5) == 1

@@ -17,14 +17,34 @@ module cfr_apb_regs #(
   input  logic        dsp_ready
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h4346_5210 + 32'(TAPS);
+  localparam logic [3:0] VERSION = 4'd2;
 
   logic        local_access;
   logic [31:0] local_read_data;
+  logic [3:0]  version;
+  logic [3:1]  bridge_spare;
+
+  // metal-configurable fields
+  // The version and the spare bridge bits are driven by tie cells, not constants, so a later revision can change them in metal alone.
+  for (genvar bit_index = 0; bit_index < 4; bit_index++) begin : g_version
+    cfr_tie #(
+      .VALUE (VERSION[bit_index])
+    ) u_tie (
+      .level (version[bit_index])
+    );
+  end
+
+  for (genvar bit_index = 1; bit_index < 4; bit_index++) begin : g_bridge_spare
+    cfr_tie #(
+      .VALUE (1'b0)
+    ) u_tie (
+      .level (bridge_spare[bit_index])
+    );
+  end
 
   // id and bridge
   assign local_access = apb_paddr[13:3] == '0;
-  assign local_read_data = apb_paddr[2] ? {31'b0, dsp_ready} : ID_VALUE;
+  assign local_read_data = apb_paddr[2] ? {28'b0, bridge_spare, dsp_ready} : {24'h434652, version, 4'(TAPS)};
 
   // a transfer starts on psel alone, so one begun in reset only waits
   always_ff @(posedge apb_clk) begin

@@ -42,8 +42,9 @@ module ibadan_cfr #(
   // reset synchronisers
   logic dsp_rst_n_sync;
   logic apb_rst_n_sync;
-  logic rst;
-  logic apb_rst;
+  // kept as named nets, so a metal-only change can reach the resets
+  (* keep *) logic rst;
+  (* keep *) logic apb_rst;
 
   cfr_sync u_sync_dsp_rst (
     .clk (dsp_clk),

@@ -568,7 +568,7 @@ module ibadan_cfr_tb;
     apb_result_t result;
     apb_access(1'b0, ADDR_ID, '0, result);
     if (result.error) fail("ID read ends with PSLVERR");
-    if (result.data[31:4] != 28'h4346521 || result.data[3:0] < 4 || result.data[3:0] > 7)
+    if (result.data[31:4] != 28'h4346522 || result.data[3:0] < 4 || result.data[3:0] > 7)
       fail($sformatf("ID reads %h", result.data));
     if (taps != 0 && result.data[3:0] != taps[3:0]) fail($sformatf("ID reads %h, TAPS was %0d", result.data, taps));
     if (result.waits != 0) fail($sformatf("ID read takes %0d wait states", result.waits));
@@ -817,7 +817,7 @@ module ibadan_cfr_tb;
     set_apb_rst(1'b1);
     gain = 12'($urandom());
     case (kind)
-      0: begin address = ADDR_ID; want = 32'h43465210 | taps; mask = '1; end
+      0: begin address = ADDR_ID; want = 32'h43465220 | taps; mask = '1; end
       1: begin address = reg_address(ADDR_GAIN, 0); want = {20'h0, gain_shadow[0]}; mask = 32'hFFF; end
       default: begin address = reg_address(ADDR_GAIN, 1); want = {20'h0, gain}; mask = 32'hFFF; end
     endcase
@@ -1105,7 +1105,7 @@ module ibadan_cfr_tb;
     apb_transfer(1'b0, ADDR_ID, '0, 1'b1, result);
     apb_busy = 1'b0;
     if (result.aborted || result.start_edge != dsp_rise_apb_edge) fail("ID read after the dsp reset misplaced");
-    if (result.error || result.data != (32'h43465210 | taps) || result.waits != 0)
+    if (result.error || result.data != (32'h43465220 | taps) || result.waits != 0)
       fail($sformatf("ID read at the first edge after the dsp reset: %h, PSLVERR %0d, %0d wait states", result.data,
                      result.error, result.waits));
     check_works("after a dsp reset with refused accesses", 1'b1);

@@ -1,0 +1,17 @@
+module cfr_tie #(
+  parameter bit VALUE = 1'b0
+) (
+  output logic level
+);
+
+  if (VALUE) begin : g_high
+    TIEHIx1_ASAP7_75t_R u_cell (
+      .H (level)
+    );
+  end else begin : g_low
+    TIELOx1_ASAP7_75t_R u_cell (
+      .L (level)
+    );
+  end
+
+endmodule
