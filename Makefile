@@ -24,8 +24,8 @@ mutants:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only mutants,coverage --out build/signoff/mutants
 
 # continuous integration
-ci: model-test bench mutants place check-place early check-floorplan check-floorplan-case check-widths check-widths-case xprop scan-shift
-	@echo "ci: 12 passed, 0 failed"
+ci: model-test bench mutants place check-place early check-floorplan check-floorplan-case check-widths check-widths-case xprop scan-shift check-gated-clocks check-gated-clocks-case
+	@echo "ci: 14 passed, 0 failed"
 
 # full sign-off
 # Every check runs even when an earlier one fails. A failing own check whose key stands in signoff/pending counts as open, as signoff counts its own rows.

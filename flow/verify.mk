@@ -57,3 +57,36 @@ scan-shift-case: scan-shift
 	! vvp -n $(VERIFY_BUILD)/scan_broken.vvp +chains=$(VERIFY_BUILD)/scan_chains.txt > $(VERIFY_BUILD)/scan_broken.log
 	grep -q '^SCAN FAIL: chain 3,' $(VERIFY_BUILD)/scan_broken.log
 	@echo "the shift simulation fails on a chain with one SI tied low, as it must"
+
+# gated clocks while idle
+# The testbench binds an edge counter into every cfr_clock_gate, which the sign-off bench may not do, so it runs here on the RTL. Each case holds one gate enable high in a patched copy of the RTL, and the test must fail and name that gate.
+# The model is compiled at -O0, because the C++ compile takes far longer than the few microseconds simulated.
+GATED_BUILD = $(VERIFY_BUILD)/gated_clocks
+GATED_CELLS = $(VERIFY_BUILD)/cells/asap7_R.v
+GATED_VERILATOR = verilator --binary --timing -j 4 -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
+  -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-SPECIFYIGN \
+  --top-module gated_clocks_tb -o gated_clocks -v $(GATED_CELLS) $(MACRO_MODELS) tb/gated_clocks_tb.sv
+GATE_FAULTS = delay_lower transport
+
+.PHONY: check-gated-clocks check-gated-clocks-case $(addprefix gate-fault-,$(GATE_FAULTS))
+
+check-gated-clocks: $(GATED_CELLS)
+	mkdir -p $(GATED_BUILD)/rtl
+	$(GATED_VERILATOR) --Mdir $(GATED_BUILD)/rtl $(RTL_FILES) > $(GATED_BUILD)/rtl/build.log
+	$(GATED_BUILD)/rtl/gated_clocks | tee $(GATED_BUILD)/rtl/run.log
+	grep -q '^GATED CLOCKS PASS' $(GATED_BUILD)/rtl/run.log
+
+check-gated-clocks-case: $(addprefix gate-fault-,$(GATE_FAULTS))
+
+gate-fault-delay_lower: FAULT_GATE = u_ram_delay.u_lower_gate
+gate-fault-transport: FAULT_GATE = u_gain_align.u_transport_gate
+
+$(addprefix gate-fault-,$(GATE_FAULTS)): gate-fault-%: $(GATED_CELLS)
+	rm -rf $(GATED_BUILD)/$*
+	mkdir -p $(GATED_BUILD)/$*
+	cp --parents $(RTL_FILES) $(GATED_BUILD)/$*/
+	patch -p1 -d $(GATED_BUILD)/$* < tests/cases/gate_fault_$*.patch
+	$(GATED_VERILATOR) --Mdir $(GATED_BUILD)/$*/obj $(addprefix $(GATED_BUILD)/$*/,$(RTL_FILES)) > $(GATED_BUILD)/$*/build.log
+	! $(GATED_BUILD)/$*/obj/gated_clocks > $(GATED_BUILD)/$*/run.log
+	grep '^GATED CLOCKS FAIL: .*\.$(FAULT_GATE) [0-9]* edges while idle' $(GATED_BUILD)/$*/run.log
+	@echo "the gated-clock test fails on tests/cases/gate_fault_$*.patch and names $(FAULT_GATE), as it must"
