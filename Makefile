@@ -29,7 +29,7 @@ ci: model-test bench mutants place check-place early check-floorplan check-floor
 
 # full sign-off
 # Every check runs even when an earlier one fails. A failing own check whose key stands in signoff/pending counts as open, as signoff counts its own rows.
-OWN_CHECKS = scan_shift:scan-shift-case xprop:xprop final_layout:check-final clock_tree:clock-report slvt_share:slvt-share handoff_views:check-views
+OWN_CHECKS = scan_shift:scan-shift-case xprop:xprop final_layout:check-final clock_tree:clock-report slvt_share:slvt-share handoff_views:check-views spares:spare-report scan_en:scan-en-signoff
 SIGNOFF_OUT = build/signoff/ibadan_cfr
 SIGNOFF_RECORD ?=
 

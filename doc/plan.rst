@@ -304,7 +304,12 @@ The outline is 1.6 times as wide as it is tall, at 53% starting utilisation
 of the core. With cell area A_c from synthesis and 3,547 um2 of macros, the
 core area is (A_c + 3,547) / 0.53 and the height is the square root of a
 sixteenth of ten times that area. The trial estimate of 4,800 um2 of cells gives
-about 159 x 99 um. The flow derives the outline from each synthesis.
+about 159 x 99 um. Release 1.0 derived the outline from its synthesis and came
+to a die of 169.344 x 105.840 um with a core of 167.184 x 103.680 um inside four
+rows of margin. From release 1.1 on, that outline and its pin map are fixed in
+the flow, so that a later release drops in where 1.0 stood. The floorplan
+stops if the synthesised cells put the starting utilisation more than one
+point from 53%.
 
 Branch 0 runs along the north half and branch 1 along the south half, as
 mirror images about the centre line, so both loops meet the output pins near
@@ -422,6 +427,50 @@ ps of input delay and east outputs 490 ps of output delay, so the input and
 output port registers sit next to their pins. APB and scan ports have 5.0 ns
 each way on their clocks.
 
+Spare cells
+-----------
+
+A fix after release must be possible in metal and vias alone, so the base
+layers carry unused gates and flops, and the fields that a revision changes
+come from tie cells.
+
+A cluster holds 14 LVT cells: two NAND2x1, two NOR2x1, AOI21x1, OAI21x1,
+XOR2x1, AO22x1, two INVx1, BUFx2, one DFFASRHQNx1 and a TIEHIx1 and TIELOx1
+pair. ASAP7 has no two-input multiplexer, so AO22x1 with an inverter on the
+select serves as one. The flop has asynchronous set and reset, so it can
+stand in for a register of either reset style. Every input of a cluster is
+tied to its own tie cells (set and reset high, the rest low), and every
+output is left free.
+
+There are 72 clusters, 1,008 cells or about 1.8% of the placed cells, within
+the 1.5% to 3% that such a block usually keeps. They are added after global
+placement and spread by logic density. The core is cut into 8 um bins, each
+bin counts its cells and takes the unit that owns most of its registers, and
+each cluster goes to the bin with the most cells for every cluster that it
+would hold. The units are the loop and filter columns of each branch, gain and
+alignment of each branch, the coefficient loader, the snapshot writers and the
+APB registers with the bridge. A cluster is placed at the centroid of its
+bin's cells, and detailed placement legalises it.
+
+Spares are placed before the clock tree and the repairs, stand outside the
+scan chains, and reach the supplies through special connections. Every spare
+but the flop is dont-touch, so no repair sizes, moves or removes it. The flop
+is left free because a dont-touch flop stops the tree builder, and since it
+drives nothing no repair touches it. Its clock pin is tied low and an ECO
+connects it to a clock net.
+
+The version field of ID and the three spare bits of BRIDGE are driven by tie
+cells in the RTL (``cfr_tie``), which synthesis keeps and the floorplan marks
+dont-touch. A spare TIEHIx1 and TIELOx1 stand beside each of them, so a
+revision moves one connection a bit. The reset nets ``rst`` and ``apb_rst``
+keep their names through synthesis, so that a change can reach them.
+
+A metal-only change is written as netlist edits and applied to the routed base
+by the flow's metal ECO stage. It maps each new gate or flop onto the nearest
+free spare of its kind, connects it, routes the changed nets again and writes
+the views. Its sign-off configuration holds the base layers, cells, pins and
+outline to the base database.
+
 Sizing
 ------
 
@@ -455,3 +504,21 @@ Two changes were made after the freeze, in one commit:
        (3.03% against 2.5%), where the Liberty power of an idle RAM's clock
        pin was most of the load, and the specification asks for clock gating
        throughout.
+
+Release 1.1 made three more, for review finding R13, so that the block can
+take a fix in metal alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+   * - The version field of ID from tie cells, version 2
+     - Review finding R13: the field was folded into the read multiplexer, so
+       even a revision change moved cells.
+   * - Three spare bits of BRIDGE from tie cells
+     - Review finding R13: a status bit added in metal needs a read path that
+       exists in the base layers.
+   * - The reset nets ``rst`` and ``apb_rst`` kept by name
+     - Review finding R13: a register added from spares needs its domain's
+       reset, which synthesis otherwise merges into the gates.

@@ -36,8 +36,9 @@ export ABC_AREA = 1
 export SYNTH_CANONICALIZE_TCL = $(FLOW_SCRIPTS)/synth_keep.tcl
 
 # floorplan
-export TARGET_UTILIZATION = 53
-export DIE_ASPECT = 1.6
+# The outline is release 1.0's, fixed so that a later revision drops in where 1.0 stood. Four rows of margin surround the core.
+export DIE_AREA = 0 0 169.344 105.840
+export CORE_AREA = 1.080 1.080 168.264 104.760
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/outline.tcl
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
@@ -49,8 +50,8 @@ export SLICE_PLAN = $(FLOW_SCRIPTS)/slice_plan
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/slice_place.tcl
 export PLACE_DENSITY = 0.62
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/supplies.tcl
-# The pins are placed with the floorplan, so the flow skips its placement without pins and the chains are stitched after the real one.
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+# The pins are placed with the floorplan, so the flow skips its placement without pins and the chains are stitched after the real one. The spares are added after stitching, so they stay out of the chains.
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/after_global_place.tcl
 
 # clock tree
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/clock_trunk.tcl

@@ -48,10 +48,32 @@ $(FLOW_RESULTS)/6_final.gds:
 $(ECO_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.gds flow/eco_hold.tcl constraints/shift.sdc
 	mkdir -p $(ECO_RESULTS)
 	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
-	cp $(FLOW_RESULTS)/chains.tsv $(FLOW_RESULTS)/chains_summary.tsv $(FLOW_RESULTS)/slice_slots.tsv $(ECO_RESULTS)/
+	cp $(FLOW_RESULTS)/chains.tsv $(FLOW_RESULTS)/chains_summary.tsv $(FLOW_RESULTS)/slice_slots.tsv $(FLOW_RESULTS)/spares.tsv $(ECO_RESULTS)/
 	ECO_ODB=$(FLOW_RESULTS)/6_final.odb ECO_SPEF=$(FLOW_RESULTS)/6_final.spef ECO_SDC=$(CURDIR)/constraints/shift.sdc ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	  $(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=6_0_eco run
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+
+# metal-only ECO on the routed block
+# METAL_CHANGE names a change file (see flow/eco_metal.tcl). The base is never rebuilt here, and the variant's views come from the same report and GDS steps as the hold ECO's. The changed RTL is synthesised on its own in METAL_SYNTH for sign-off's equivalence check.
+METAL_CHANGE ?=
+METAL_RESULTS = $(FLOW_BUILD)/results/asap7/ibadan_cfr/metal
+METAL_SYNTH = $(CURDIR)/build/metal_synth
+
+.PHONY: eco-metal metal-synth
+eco-metal: $(METAL_RESULTS)/6_final.gds
+
+$(METAL_RESULTS)/6_final.gds: flow/eco_metal.tcl $(METAL_CHANGE) | $(ECO_RESULTS)/6_final.gds
+	@test -n "$(METAL_CHANGE)" || { echo "eco-metal: METAL_CHANGE names no change file"; exit 1; }
+	mkdir -p $(METAL_RESULTS)
+	cp $(ECO_RESULTS)/6_final.sdc $(METAL_RESULTS)/6_1_fill.sdc
+	cp $(ECO_RESULTS)/chains.tsv $(ECO_RESULTS)/chains_summary.tsv $(ECO_RESULTS)/slice_slots.tsv $(ECO_RESULTS)/spares.tsv $(METAL_RESULTS)/
+	ECO_ODB=$(ECO_RESULTS)/6_final.odb ECO_CHANGE=$(abspath $(METAL_CHANGE)) \
+	  $(ORFS) FLOW_VARIANT=metal RUN_SCRIPT=$(CURDIR)/flow/eco_metal.tcl RUN_LOG_NAME_STEM=6_0_eco_metal run
+	$(ORFS) FLOW_VARIANT=metal do-6_report do-gds
+	$(MAKE) --no-print-directory handoff ECO_RESULTS=$(METAL_RESULTS) HANDOFF_DIR=$(CURDIR)/build/handoff_metal
+
+metal-synth:
+	$(MAKE) --no-print-directory synth FLOW_BUILD=$(METAL_SYNTH)
 
 # floorplan and scan targets
 PLATFORM_LEF = $(FLOW_HOME)/platforms/asap7/lef
@@ -129,6 +151,31 @@ clock-report-case:
 	grep -q 'FAIL dsp_clk: insertion' $(FLOW_BUILD)/clock_report_case.log
 	@echo "the clock report fails at a 200 ps insertion limit, as it must"
 
+# scan_en in shift
+# SCAN_EN_SPEF may name sign-off's parasitics in place of the flow's.
+SCAN_EN_CORNER ?= ss
+SCAN_EN_RESULTS ?= $(ECO_RESULTS)
+SCAN_EN_SPEF ?= $(SCAN_EN_RESULTS)/6_final.spef
+SCAN_EN_CASE = tests/cases/scan_en_late.sdc
+SCAN_EN_REPORT = SCAN_EN_ODB=$(SCAN_EN_RESULTS)/6_final.odb SCAN_EN_SDC=constraints/shift.sdc SCAN_EN_SPEF=$(SCAN_EN_SPEF) SCAN_EN_CORNER=$(SCAN_EN_CORNER) \
+  openroad -no_splash -exit scripts/scan_en_report.tcl
+
+scan-en-report:
+	$(SCAN_EN_REPORT) | tee $(FLOW_BUILD)/scan_en_report_$(SCAN_EN_CORNER).log
+
+# The case drives scan_en 9.8 ns after the clock edge, so the setup check must fail.
+scan-en-report-case:
+	! SCAN_EN_EXTRA_SDC=$(SCAN_EN_CASE) $(SCAN_EN_REPORT) > $(FLOW_BUILD)/scan_en_report_case.log
+	grep -q '^FAIL scan_en setup: slack -' $(FLOW_BUILD)/scan_en_report_case.log
+	@echo "the scan_en report fails with scan_en 9.8 ns late, as it must"
+
+# both corners on sign-off's parasitics, after a sign-off run
+scan-en-signoff:
+	$(MAKE) --no-print-directory scan-en-report SCAN_EN_CORNER=ss SCAN_EN_SPEF=$(CURDIR)/build/signoff/ibadan_cfr/parasitics/SS.spef
+	$(MAKE) --no-print-directory scan-en-report SCAN_EN_CORNER=ff SCAN_EN_SPEF=$(CURDIR)/build/signoff/ibadan_cfr/parasitics/FF.spef
+
+.PHONY: scan-en-report scan-en-report-case scan-en-signoff
+
 # threshold voltage mix
 slvt-share:
 	python3 scripts/slvt_share.py $(ECO_RESULTS)/6_final.v
@@ -137,6 +184,20 @@ slvt-share-case:
 	! python3 scripts/slvt_share.py $(ECO_RESULTS)/6_final.v --limit 1 > $(FLOW_BUILD)/slvt_case.log
 	grep -q 'FAIL slvt' $(FLOW_BUILD)/slvt_case.log
 	@echo "the SLVT count fails at a 1% limit, as it must"
+
+# spare cells
+SPARE_REPORT = SPARE_ODB=$(ECO_RESULTS)/6_final.odb SPARE_LIST=$(ECO_RESULTS)/spares.tsv openroad -no_splash -exit scripts/spare_report.tcl
+
+spare-report:
+	$(SPARE_REPORT) | tee $(FLOW_BUILD)/spare_report.log
+
+# The case lowers the distance limit to 2 um, which no spread of 72 clusters can meet.
+spare-report-case:
+	! SPARE_LIMIT_UM=2 $(SPARE_REPORT) > $(FLOW_BUILD)/spare_report_case.log
+	grep -q 'FAIL spares: a register is' $(FLOW_BUILD)/spare_report_case.log
+	@echo "the spare report fails at a 2 um distance limit, as it must"
+
+.PHONY: spare-report spare-report-case
 
 # layout picture
 layout-png:
@@ -160,9 +221,12 @@ handoff: $(HANDOFF_PARTS)
 	ls -l $(HANDOFF_DIR)
 
 # Liberty at each corner, and LEF and netlist with SS
+# The FF view carries the earliest clock-to-output and the derated hold (early), or the latest clock-to-output and the hold without derate as release 1.0 had them (late).
+HANDOFF_FF_ARRIVAL = early
+
 handoff-ss handoff-ff: handoff-%: $(HANDOFF_INPUTS)
 	mkdir -p $(HANDOFF_DIR)
-	$(HANDOFF) HANDOFF_SDC=$(FUNC_SDC_FILE) HANDOFF_CORNER=$* openroad -no_splash -exit flow/handoff.tcl
+	$(HANDOFF) HANDOFF_SDC=$(FUNC_SDC_FILE) HANDOFF_CORNER=$* HANDOFF_FF_ARRIVAL=$(HANDOFF_FF_ARRIVAL) openroad -no_splash -exit flow/handoff.tcl
 
 # SDC of each mode with the port budgets' reference pins written out
 handoff-func handoff-shift: handoff-%: $(HANDOFF_INPUTS)
@@ -173,15 +237,15 @@ handoff-func handoff-shift: handoff-%: $(HANDOFF_INPUTS)
 # Sign-off's per-corner parasitics are read from HANDOFF_PARASITICS, the views from HANDOFF_DIR and the database from ECO_RESULTS.
 HANDOFF_CHECK_DIR = $(CURDIR)/build/handoff_check
 HANDOFF_PARASITICS = $(CURDIR)/build/signoff/ibadan_cfr/parasitics
-HANDOFF_CHECK_PARTS = check-handoff-ss check-handoff-ff check-handoff-pins check-handoff-func check-handoff-shift
+HANDOFF_CHECK_PARTS = check-handoff-ss check-handoff-ff check-handoff-pins check-handoff-release check-handoff-func check-handoff-shift
 HANDOFF_COMPARE = python3 scripts/compare_views.py
 
-.PHONY: check-handoff check-handoff-case $(HANDOFF_CHECK_PARTS)
+.PHONY: check-handoff check-handoff-case check-handoff-release-case check-handoff-ff-case $(HANDOFF_CHECK_PARTS)
 check-handoff: $(HANDOFF_CHECK_PARTS)
 	$(HANDOFF_COMPARE) \
-	  --timing ss $(HANDOFF_DIR)/ibadan_cfr_ss.lib $(HANDOFF_CHECK_DIR)/signoff_ss.tsv \
-	  --timing ff $(HANDOFF_DIR)/ibadan_cfr_ff.lib $(HANDOFF_CHECK_DIR)/signoff_ff.tsv \
-	  --lef $(HANDOFF_DIR)/ibadan_cfr.lef --pins $(HANDOFF_CHECK_DIR)/pins.tsv \
+	  --timing ss late $(HANDOFF_DIR)/ibadan_cfr_ss.lib $(HANDOFF_CHECK_DIR)/signoff_ss.tsv \
+	  --timing ff early $(HANDOFF_DIR)/ibadan_cfr_ff.lib $(HANDOFF_CHECK_DIR)/signoff_ff.tsv \
+	  --lef $(HANDOFF_DIR)/ibadan_cfr.lef --pins $(HANDOFF_CHECK_DIR)/pins.tsv --release-lef $(HANDOFF_CHECK_DIR)/release.lef \
 	  --sdc func $(HANDOFF_DIR)/func.sdc $(HANDOFF_CHECK_DIR)/func_source.tsv $(HANDOFF_CHECK_DIR)/func_delivered.tsv \
 	  --sdc shift $(HANDOFF_DIR)/shift.sdc $(HANDOFF_CHECK_DIR)/shift_source.tsv $(HANDOFF_CHECK_DIR)/shift_delivered.tsv \
 	  | tee $(HANDOFF_CHECK_DIR)/compare.log
@@ -196,6 +260,13 @@ check-handoff-pins:
 	mkdir -p $(HANDOFF_CHECK_DIR)
 	HANDOFF_ODB=$(ECO_RESULTS)/6_final.odb HANDOFF_OUT=$(HANDOFF_CHECK_DIR)/pins.tsv openroad -no_splash -exit scripts/handoff_pins.tcl > $(HANDOFF_CHECK_DIR)/pins.log
 
+# The pins must stay where release 1.0 put them, so its LEF is taken from the tag. Without git or the tag the check cannot run and fails.
+HANDOFF_RELEASE_LEF = release-1.0:handoff/ibadan_cfr.lef
+
+check-handoff-release:
+	mkdir -p $(HANDOFF_CHECK_DIR)
+	git show $(HANDOFF_RELEASE_LEF) > $(HANDOFF_CHECK_DIR)/release.lef
+
 # port slacks from the source SDC on the database, and from the delivered SDC in a plain sta session on the delivered netlist
 check-handoff-func check-handoff-shift: check-handoff-%:
 	mkdir -p $(HANDOFF_CHECK_DIR)
@@ -204,10 +275,10 @@ check-handoff-func check-handoff-shift: check-handoff-%:
 	HANDOFF_NETLIST=$(HANDOFF_DIR)/ibadan_cfr.v HANDOFF_SPEF=$(HANDOFF_DIR)/ibadan_cfr.spef HANDOFF_SDC=$(HANDOFF_DIR)/$*.sdc \
 	  HANDOFF_OUT=$(HANDOFF_CHECK_DIR)/$*_delivered.tsv sta -no_splash -exit scripts/handoff_slacks.tcl > $(HANDOFF_CHECK_DIR)/$*_delivered.log
 
-# views against sign-off, then the same check on a LEF with a pin moved
+# views against sign-off, then the same checks on a moved pin, a shifted pin and an FF view written as for release 1.0
 .PHONY: check-views
 check-views: check-handoff
-	$(MAKE) --no-print-directory check-handoff-case
+	$(MAKE) --no-print-directory check-handoff-case check-handoff-release-case check-handoff-ff-case
 
 # The case moves in_b0_i[0] from the west to the north edge in a copy of the LEF, so the pin check must fail and name it.
 HANDOFF_MOVED_PIN = in_b0_i[0]
@@ -218,3 +289,21 @@ check-handoff-case: check-handoff-pins
 	! $(HANDOFF_COMPARE) --only pins --lef $(HANDOFF_CHECK_DIR)/moved_pin.lef --pins $(HANDOFF_CHECK_DIR)/pins.tsv > $(HANDOFF_CHECK_DIR)/moved_pin.log
 	grep -qF 'FAIL pins: $(HANDOFF_MOVED_PIN) is on the north edge' $(HANDOFF_CHECK_DIR)/moved_pin.log
 	@echo "the view check fails on a LEF with $(HANDOFF_MOVED_PIN) on the north edge, as it must"
+
+# The case shifts out_b0_i[3] one M4 track (0.048 um) north along its edge, so the comparison with release 1.0 must fail and name it.
+HANDOFF_SHIFTED_PIN = out_b0_i[3]
+check-handoff-release-case: check-handoff-release
+	awk -v pin='$(HANDOFF_SHIFTED_PIN)' '$$1 == "PIN" { moving = ($$2 == pin) } \
+	  moving && $$1 == "RECT" { $$0 = sprintf("        RECT  %g %g %g %g ;", $$2, $$3 + 0.048, $$4, $$5 + 0.048); moving = 0 } 1' \
+	  $(HANDOFF_DIR)/ibadan_cfr.lef > $(HANDOFF_CHECK_DIR)/shifted_pin.lef
+	! $(HANDOFF_COMPARE) --only release --lef $(HANDOFF_CHECK_DIR)/shifted_pin.lef --release-lef $(HANDOFF_CHECK_DIR)/release.lef > $(HANDOFF_CHECK_DIR)/shifted_pin.log
+	grep -qF 'FAIL release: $(HANDOFF_SHIFTED_PIN) moved 0.048 um' $(HANDOFF_CHECK_DIR)/shifted_pin.log
+	@echo "the release check fails on a LEF with $(HANDOFF_SHIFTED_PIN) one track north, as it must"
+
+# The case writes the FF view as release 1.0 did, with the latest clock-to-output and the hold without derate, so the early comparison must refuse both.
+check-handoff-ff-case: check-handoff-ff
+	$(MAKE) --no-print-directory handoff-ff HANDOFF_DIR=$(HANDOFF_CHECK_DIR)/late_ff HANDOFF_FF_ARRIVAL=late > $(HANDOFF_CHECK_DIR)/late_ff.log
+	! $(HANDOFF_COMPARE) --only timing --timing ff early $(HANDOFF_CHECK_DIR)/late_ff/ibadan_cfr_ff.lib $(HANDOFF_CHECK_DIR)/signoff_ff.tsv > $(HANDOFF_CHECK_DIR)/late_ff_compare.log
+	grep -qF 'FAIL timing ff: min_clock_to_output of out_b0_i[3] against dsp_clk' $(HANDOFF_CHECK_DIR)/late_ff_compare.log
+	grep -qF 'FAIL timing ff: hold of in_b0_q[12] against dsp_clk' $(HANDOFF_CHECK_DIR)/late_ff_compare.log
+	@echo "the FF comparison fails on a view written as for release 1.0, as it must"

@@ -1,4 +1,4 @@
-# cell and macro area from synthesis
+# starting utilisation of the fixed outline
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
@@ -13,32 +13,25 @@ foreach inst [$block getInsts] {
   }
 }
 
-# row grid
-foreach lib [[ord::get_db] getLibs] {
-  set found [$lib findSite $::env(PLACE_SITE)]
-  if {$found ne "NULL"} {
-    set site $found
+lassign $::env(CORE_AREA) core_x0 core_y0 core_x1 core_y1
+set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
+set utilisation [expr {100 * ($cell_area + $macro_area) / $core_area}]
+puts [format "outline: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, starting utilisation %.1f%%" \
+  $cell_area $macro_area [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}] $utilisation]
+# The outline no longer follows the netlist, so a synthesis that strays from the starting utilisation of 53% stops here.
+if {abs($utilisation - 53.0) > 1.0} {
+  utl::error FLW 920 [format "starting utilisation %.1f%% is more than one point from 53%%" $utilisation]
+}
+
+# metal-configurable ties
+# The version and spare bridge bits must keep their own tie cells, which repair_tie_fanout would replace by new ones.
+set ties 0
+foreach inst [$block getInsts] {
+  if {[string match *.u_tie.g_*.u_cell [string map {\\ {}} [$inst getName]]]} {
+    $inst setDoNotTouch 1
+    incr ties
   }
 }
-set site_width [expr {double([$site getWidth]) / $dbu}]
-set row_height [expr {double([$site getHeight]) / $dbu}]
-
-# outline
-# The die, not the core, is held to the aspect ratio, so the core is solved with its margin: (aspect * (h + 2m) - 2m) * h = area.
-set margin [expr {4 * $row_height}]
-set aspect $::env(DIE_ASPECT)
-set core_area [expr {($cell_area + $macro_area) / ($::env(TARGET_UTILIZATION) / 100.0)}]
-set b [expr {2 * $margin * ($aspect - 1)}]
-set core_height [expr {(-$b + sqrt($b * $b + 4 * $aspect * $core_area)) / (2 * $aspect)}]
-# an even row count puts a row boundary on the centre line, where both branches' slices start
-set core_height [expr {round($core_height / $row_height / 2) * 2 * $row_height}]
-set die_height [expr {$core_height + 2 * $margin}]
-set die_width [expr {round($aspect * $die_height / $site_width) * $site_width}]
-set core_width [expr {$die_width - 2 * $margin}]
-
-set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
-set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
-puts [format "outline: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um (%.1f%%), die %.2f x %.2f um (%.4f:1)" \
-  $cell_area $macro_area $core_width $core_height \
-  [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}] \
-  $die_width $die_height [expr {$die_width / $die_height}]]
+if {$ties != 7} {
+  utl::error FLW 921 "$ties metal-configurable tie cells found, 7 expected"
+}

@@ -7,7 +7,7 @@ import os
 import re
 import sys
 
-TARGET_UTILIZATION = 53.0
+DIE_UM = (169.344, 105.840)
 ASPECT_RANGE = (1.59, 1.61)
 PLACED_UTILIZATION_RANGE = (52.0, 75.0)
 TOP_SIGNAL_LAYER = "M7"
@@ -300,14 +300,16 @@ def main():
     if wanted("aspect"):
         aspect = (die_x1 - die_x0) / (die_y1 - die_y0)
         problems = [] if ASPECT_RANGE[0] <= aspect <= ASPECT_RANGE[1] else [f"die is {aspect:.4f}:1"]
-        if float(settings.get("DIE_ASPECT", "0")) != 1.6:
-            problems.append(f"DIE_ASPECT is {settings.get('DIE_ASPECT')}")
+        die_um = ((die_x1 - die_x0) / dbu, (die_y1 - die_y0) / dbu)
+        if any(abs(a - b) > 0.0005 for a, b in zip(die_um, DIE_UM)):
+            problems.append(f"die is {die_um[0]:.3f} x {die_um[1]:.3f} um, release 1.0's is {DIE_UM[0]:.3f} x {DIE_UM[1]:.3f}")
+        wanted_area = f"0 0 {DIE_UM[0]:.3f} {DIE_UM[1]:.3f}"
+        if " ".join(settings.get("DIE_AREA", "").split()) != wanted_area:
+            problems.append(f"DIE_AREA is '{settings.get('DIE_AREA')}', not '{wanted_area}'")
         report.item("aspect", problems)
 
     if wanted("utilization"):
         problems = []
-        if float(settings.get("TARGET_UTILIZATION", "0")) != TARGET_UTILIZATION:
-            problems.append(f"TARGET_UTILIZATION is {settings.get('TARGET_UTILIZATION')}")
         unknown = sorted({component["master"] for component in components.values() if component["master"] not in sizes})
         if unknown:
             problems.append("no LEF size for " + ", ".join(unknown[:5]))
