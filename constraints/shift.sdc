@@ -7,6 +7,7 @@ if {![info exists ::clock_tree_built]} {
 
 # clocks
 # The tester drives both clock pins in phase at 10 ns, so paths between the two domains, the lockup latches among them, are timed as synchronous.
+# The bridge's synchronisers and held registers keep no bound and no hold exclusion here, unlike func. A capture pulse reaches both domains on the same edge, so a hold miss across them would corrupt the captured state.
 create_clock -name dsp_clk -period 10000 [get_ports dsp_clk]
 create_clock -name apb_clk -period 10000 [get_ports apb_clk]
 set_clock_uncertainty -setup 35 [all_clocks]
@@ -18,8 +19,7 @@ if {$::clock_tree_built} {
 # test inputs
 # Shift bypasses the reset synchronisers from the pins, so the tester drives both resets as plain inputs.
 set_case_analysis 1 [get_ports scan_mode]
-# Every flop takes SI and every clock gate is open while the chains shift.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free and timed by its port budget below, so that its tree to every SE pin and clock gate is checked against the shift edge and the capture edge that follow a change.
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]

@@ -13,7 +13,7 @@ foreach corner $::env(CORNERS) {
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 
-# Only the paths that shift alone times are mended: scan inputs into SI pins and the reset pins into their synchronisers. Other D pins keep no hold check in this session, because the flow repairs them in func, and a buffer there could cost func setup, which this session cannot see. At a 30 ps margin without this, delay cells landed on a loop path and func setup missed by 24 ps.
+# Only the paths that shift alone times are mended: scan inputs into SI pins, scan_en into SE pins and clock-gate test enables, and the reset pins into their synchronisers. Other D pins keep no hold check in this session, because the flow repairs them in func, and a buffer there could cost func setup, which this session cannot see. At a 30 ps margin without this, delay cells landed on a loop path and func setup missed by 24 ps.
 set other_inputs {}
 foreach pin [get_pins -hierarchical */D] {
   if {![string match {*.stage1*} [get_full_name $pin]]} {
