@@ -721,13 +721,18 @@ Hand-off views
        as setup arcs against their clocks although they are asynchronous.
        The chip should treat the resets as asynchronous. The clock pins
        carry the block's insertion as minimum and maximum clock tree path
-       arcs, and the chip must time the views with propagated clocks. The
-       arcs carry no OCV derate, because ``write_timing_model`` sets the
-       SDC's 5% aside, so the inputs' setup and hold constraints are less
-       strict than sign-off's by about 5% of the delay they span (21 to
-       31 ps at SS and 11 to 17 ps at FF on the sample and APB inputs in
-       r09). Clock-to-output is given as the latest arrival only, with no
-       earliest figure, so a chip hold check on the outputs is optimistic.
+       arcs, and the chip must time the views with propagated clocks.
+       Neither view has minimum and maximum arcs side by side, so the chip
+       should time setup with the SS view and hold with the FF view. The SS
+       view gives the latest clock-to-output. The FF view gives the earliest
+       clock-to-output and sign-off's hold constraint at each input, both
+       with the SDC's OCV derate, and its clock-to-output equals sign-off's
+       earliest arrival at the 10 fF budget load. The delay that a heavier
+       load adds carries no derate. The remaining arcs carry no OCV derate,
+       because ``write_timing_model`` sets the SDC's 5% aside, so the setup
+       constraints and the SS hold constraints are less strict than
+       sign-off's by about 5% of the delay they span (14 to 31 ps at SS and
+       8 to 17 ps at FF on the sample and APB inputs in r09).
        VDD and VSS are plain input pins, and there is no power or leakage
        data. Paths through the RAMs rest on the RAMs' typical-only views.
    * - Netlist

@@ -5,15 +5,19 @@ import sys
 from bisect import bisect_left
 
 # tolerances
-# The views carry no derate, since write_timing_model sets the SDC's 5% aside, and a lumped output table misses the wire resistance under the outside load, so a figure may differ by 6% of the delay it spans plus 6 ps.
+# The tool's own figures carry no derate, since write_timing_model sets the SDC's 5% aside, and a lumped output table misses the wire resistance under the outside load, so such a figure may differ by 6% of the delay it spans plus 6 ps.
 SPAN_SHARE = 0.06
 TIMING_FLOOR_PS = 6.0
+# The early view's hold and clock-to-output are taken from min paths with the derates in force, at the SDC's load, so they may differ from sign-off only by 1% of the delay they span plus 2 ps, which leaves room for a difference between the flow's extraction and sign-off's.
+EARLY_SPAN_SHARE = 0.01
+EARLY_FLOOR_PS = 2.0
 # Both LEF and database are on a 1 nm grid.
 PIN_UM = 0.001
 # Both SDC sessions time the same cells and parasitics, so only write_sdc's rounding to 0.1 fs may separate them.
 SLACK_PS = 0.01
 
-SECTIONS = ("timing", "pins", "sdc")
+SECTIONS = ("timing", "pins", "release", "sdc")
+ARRIVALS = ("early", "late")
 
 
 class Unreadable(Exception):
@@ -99,8 +103,8 @@ def add_arc(arcs, port, timing):
         arcs[(port, clock, "clock_to_output")] = tables
 
 
-def at_load(tables, load):
-    """The slower edge at the load, interpolated along the table as a timer does."""
+def at_load(tables, load, pick=max):
+    """The slower edge (or with min, the faster) at the load, interpolated along the table as a timer does."""
     delays = []
     for table in tables:
         index, values = table.get("index_1"), table["values"]
@@ -110,12 +114,17 @@ def at_load(tables, load):
         at = min(max(bisect_left(index, load), 1), len(index) - 1)
         x0, x1, y0, y1 = index[at - 1], index[at], values[at - 1], values[at]
         delays.append(y0 + (y1 - y0) * (load - x0) / (x1 - x0))
-    return max(delays)
+    return pick(delays)
 
 
-def compare_timing(corner, liberty_path, signoff_path, rows, failures):
+def compare_timing(corner, arrival, liberty_path, signoff_path, rows, failures):
     arcs, capacitance = read_liberty(liberty_path)
     measured = {(row["port"], row["clock"], row["check"]): row for row in read_tsv(signoff_path)}
+    # An early view's clock-to-output arcs stand for the earliest arrival, a late view's for the latest.
+    unused = "clock_to_output" if arrival == "early" else "min_clock_to_output"
+    measured = {key: row for key, row in measured.items() if key[2] != unused}
+    if arrival == "early":
+        arcs = {(port, clock, "min_" + check if check == "clock_to_output" else check): arc for (port, clock, check), arc in arcs.items()}
     worst = {}
     for key in sorted(set(arcs) | set(measured)):
         port, clock, check = key
@@ -125,12 +134,15 @@ def compare_timing(corner, liberty_path, signoff_path, rows, failures):
             continue
         row = measured[key]
         signoff = float(row["figure_ps"])
-        if check == "clock_to_output":
+        if check.endswith("clock_to_output"):
             # A timer adds the output pin's capacitance (the block's own net) to the load before it reads the table.
-            view = at_load(arcs[key], capacitance[port] + float(row["load_ff"]))
+            view = at_load(arcs[key], capacitance[port] + float(row["load_ff"]), min if check.startswith("min_") else max)
         else:
             view = arcs[key]
-        limit = SPAN_SHARE * abs(float(row["span_ps"])) + TIMING_FLOOR_PS
+        if arrival == "early" and check in ("min_clock_to_output", "hold"):
+            limit = EARLY_SPAN_SHARE * abs(float(row["span_ps"])) + EARLY_FLOOR_PS
+        else:
+            limit = SPAN_SHARE * abs(float(row["span_ps"])) + TIMING_FLOOR_PS
         difference = view - signoff
         if abs(difference) > limit:
             failures.append(f"timing {corner}: {check} of {port} against {clock} is {view:.1f} ps in the view and {signoff:.1f} ps at sign-off")
@@ -255,6 +267,65 @@ def compare_pins(lef_path, pins_path, rows, failures):
     rows.append(("obstruction", "M1 to M9", "-", "-", f"{len(obstructions & routed)} layers", "9 layers", "-", "all", good))
 
 
+# LEF pins against release 1.0
+
+def pin_change(shapes, release_shapes, size, release_size):
+    """The first way a pin differs from its release 1.0 shapes, if any, and the largest shift of a shape's centre."""
+    if len(shapes) != len(release_shapes):
+        return f"has {len(shapes)} shapes in the LEF and {len(release_shapes)} in release 1.0", 0.0
+    where = lambda box, size: "inside the outline" if side(box, size) == "inside" else f"on the {side(box, size)} edge"
+    change, shift = None, 0.0
+    for (layer, box), (release_layer, release_box) in zip(sorted(shapes), sorted(release_shapes)):
+        width, height = round((box[2] - box[0]) / PIN_UM), round((box[3] - box[1]) / PIN_UM)
+        release_width, release_height = round((release_box[2] - release_box[0]) / PIN_UM), round((release_box[3] - release_box[1]) / PIN_UM)
+        distance = max(abs((a0 + a1) - (b0 + b1)) / 2 for a0, a1, b0, b1 in
+                       ((box[0], box[2], release_box[0], release_box[2]), (box[1], box[3], release_box[1], release_box[3])))
+        shift = max(shift, distance)
+        if change:
+            continue
+        if layer != release_layer:
+            change = f"is on {layer} in the LEF and on {release_layer} in release 1.0"
+        elif side(box, size) != side(release_box, release_size):
+            change = f"is {where(box, size)} in the LEF and {where(release_box, release_size)} in release 1.0"
+        elif (width, height) != (release_width, release_height):
+            change = f"is {width * PIN_UM:.3f} x {height * PIN_UM:.3f} um in the LEF and {release_width * PIN_UM:.3f} x {release_height * PIN_UM:.3f} um in release 1.0"
+        elif distance > PIN_UM / 2:
+            change = f"moved {distance:.3f} um from its release 1.0 position"
+    return change, shift
+
+
+def compare_release(lef_path, release_path, rows, failures):
+    size, pins, _ = read_lef(lef_path)
+    release_size, release_pins, _ = read_lef(release_path)
+    if max(abs(a - b) for a, b in zip(size, release_size)) > PIN_UM / 2:
+        failures.append(f"release: the LEF's size {size} differs from release 1.0's {release_size}")
+
+    groups = {}
+    for name in sorted(set(pins) | set(release_pins)):
+        group = groups.setdefault(port_group(name), {"pins": [0, 0], "release": [0, 0], "worst": None, "good": True})
+        for key, found in (("pins", pins), ("release", release_pins)):
+            if name in found:
+                group[key][0] += 1
+                group[key][1] += len(found[name])
+        if name not in pins:
+            change, shift = "is missing in the LEF", 0.0
+        elif name not in release_pins:
+            change, shift = "is new, release 1.0 has no such pin", 0.0
+        else:
+            change, shift = pin_change(pins[name], release_pins[name], size, release_size)
+        if change:
+            failures.append(f"release: {name} {change}")
+            group["good"] = False
+        # a changed pin is named before the largest shift
+        if group["worst"] is None or (bool(change), shift) > group["worst"][:2]:
+            group["worst"] = (bool(change), shift, name)
+    count = lambda pins, shapes: f"{pins} pin{'s' * (pins != 1)}" + (f", {shapes} shapes" if shapes != pins else "")
+    for name, group in sorted(groups.items()):
+        _, shift, port = group["worst"]
+        rows.append(("pin against 1.0", name, port, "-", count(*group["pins"]), count(*group["release"]),
+                     f"{shift:.3f} um", "exact", group["good"]))
+
+
 # delivered SDC
 
 def compare_sdc(mode, sdc_path, source_path, delivered_path, rows, failures):
@@ -297,20 +368,27 @@ def compare_sdc(mode, sdc_path, source_path, delivered_path, rows, failures):
 
 def main():
     parser = argparse.ArgumentParser(description="Compare the hand-off views with sign-off.")
-    parser.add_argument("--timing", nargs=3, action="append", default=[], metavar=("CORNER", "LIBERTY", "SIGNOFF_TSV"))
+    parser.add_argument("--timing", nargs=4, action="append", default=[], metavar=("CORNER", "ARRIVAL", "LIBERTY", "SIGNOFF_TSV"),
+                        help="ARRIVAL is late where the view gives the latest clock-to-output and the tool's hold, early where it gives the earliest and the derated hold")
     parser.add_argument("--lef")
     parser.add_argument("--pins", help="database ports from scripts/handoff_pins.tcl")
+    parser.add_argument("--release-lef", help="the LEF of release 1.0")
     parser.add_argument("--sdc", nargs=4, action="append", default=[], metavar=("MODE", "SDC", "SOURCE_TSV", "DELIVERED_TSV"))
     parser.add_argument("--only", default=",".join(SECTIONS), help="sections to run: " + ", ".join(SECTIONS))
     args = parser.parse_args()
 
     sections = args.only.split(",")
+    for corner, arrival, *_ in args.timing:
+        if arrival not in ARRIVALS:
+            parser.error(f"the {corner} view's arrival is {arrival}, neither early nor late")
     rows, failures = [], []
     jobs = []
     if "timing" in sections:
         jobs += [("timing", compare_timing, entry) for entry in args.timing] or [("timing", None, None)]
     if "pins" in sections:
         jobs += [("pins", compare_pins, (args.lef, args.pins))] if args.lef and args.pins else [("pins", None, None)]
+    if "release" in sections:
+        jobs += [("release", compare_release, (args.lef, args.release_lef))] if args.lef and args.release_lef else [("release", None, None)]
     if "sdc" in sections:
         jobs += [("sdc", compare_sdc, entry) for entry in args.sdc] or [("sdc", None, None)]
     for section, compare, entry in jobs:

@@ -48,20 +48,22 @@ foreach port [all_inputs] {
 }
 
 # outputs
-# The latest arrival after the launching edge, at the SDC's load.
+# The latest and the earliest arrival after the launching edge, at the SDC's load.
 foreach port [all_outputs] {
-  set worst {}
-  foreach end [sta::find_timing_paths -to $port -path_delay max -group_path_count 100 -endpoint_path_count 100] {
-    if {![regexp { (\S+) ([v^]) clk_src} [[$end path] tag] -> clock mark]} continue
-    set launch [[sta::find_clock $clock] time [expr {$mark eq "^" ? "rise" : "fall"}]]
-    set figure [expr {[$end data_arrival_time] - $launch}]
-    if {![dict exists $worst $clock] || $figure > [dict get $worst $clock]} {
-      dict set worst $clock $figure
-    }
-  }
   set load [format %.3f [expr {[sta::port_ext_pin_cap $port max] * 1e15}]]
-  dict for {clock figure} $worst {
-    puts $out [join [list [get_full_name $port] $clock clock_to_output [ps $figure] [ps $figure] $load] \t]
+  foreach {side check later} {max clock_to_output 1 min min_clock_to_output -1} {
+    set worst {}
+    foreach end [sta::find_timing_paths -to $port -path_delay $side -group_path_count 100 -endpoint_path_count 100] {
+      if {![regexp { (\S+) ([v^]) clk_src} [[$end path] tag] -> clock mark]} continue
+      set launch [[sta::find_clock $clock] time [expr {$mark eq "^" ? "rise" : "fall"}]]
+      set figure [expr {[$end data_arrival_time] - $launch}]
+      if {![dict exists $worst $clock] || $later * ($figure - [dict get $worst $clock]) > 0} {
+        dict set worst $clock $figure
+      }
+    }
+    dict for {clock figure} $worst {
+      puts $out [join [list [get_full_name $port] $clock $check [ps $figure] [ps $figure] $load] \t]
+    }
   }
 }
 close $out
