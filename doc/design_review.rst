@@ -141,3 +141,47 @@ named by their ``+test`` argument.
        which the register-file model returns the inverted word for a read at
        the edge that writes it. The same run fails on the r08 RTL (run r09
        record).
+   * - R13
+     - A one-gate fix found after release 1.0 (a wrong enable, a register
+       field) cannot be made in metal, because the base layers hold no unused
+       gate or flop and the version field is folded into the read
+       multiplexer, so even a revision change moves cells.
+     - high
+     - 72 spare clusters of 14 cells are placed in the base, spread by logic
+       density, inputs tied, outputs free, outside the chains. The version
+       field and three spare BRIDGE bits come from tie cells with spare ties
+       beside them. A scripted metal-only ECO stage maps a change onto the
+       nearest free spares.
+     - run r10 (sign-off of the base with the spares, ``make spare-report``)
+       and the trial metal ECO on branch ``eco-trial`` (record
+       ``runs/r10_trial_metal_eco.rst``)
+   * - R14
+     - The predistorter's hold check at FF uses the fast view's
+       clock-to-output, which was the latest arrival with no early derate,
+       so a chip-level hold check on the east outputs could pass where
+       silicon fails.
+     - medium
+     - The FF view carries the earliest clock-to-output and the input hold
+       with the early derate, and the SS view keeps the latest figures.
+     - ``make check-views``, which compares the FF clock-to-output with
+       sign-off's earliest arrival and fails on a view written the 1.0 way
+   * - R15
+     - ``func`` held ``scan_en`` at 0 and ``shift`` at 1, so its tree to
+       about 4,100 SE pins and the clock gates' test enables was timed in no
+       mode, and a slow branch of it would break the capture cycle after the
+       last shift unseen.
+     - medium
+     - ``shift`` times ``scan_en`` as an input with its 5.0 ns budget and
+       with no case analysis on it.
+     - sign-off's slack in ``shift`` and ``make scan-en-report`` at SS and FF
+       on run r10, and the scan shift simulation on its final netlist
+   * - R16
+     - An enable held high on the delay RAM's lower-half gate or on a
+       transport gate only adds clock edges, so the bench, which sees the
+       ports alone, passes and a gating fault that costs power ships unseen.
+     - low
+     - A project test outside the bench counts each gated clock's edges
+       while its group is idle.
+     - ``make check-gated-clocks`` in CI, with its two failing cases
+       (``check-gated-clocks-case``). The two mutants still count as
+       survivors in sign-off.

@@ -62,8 +62,9 @@ METAL_SYNTH = $(CURDIR)/build/metal_synth
 .PHONY: eco-metal metal-synth
 eco-metal: $(METAL_RESULTS)/6_final.gds
 
-$(METAL_RESULTS)/6_final.gds: flow/eco_metal.tcl $(METAL_CHANGE) | $(ECO_RESULTS)/6_final.gds
+$(METAL_RESULTS)/6_final.gds: flow/eco_metal.tcl $(METAL_CHANGE)
 	@test -n "$(METAL_CHANGE)" || { echo "eco-metal: METAL_CHANGE names no change file"; exit 1; }
+	@test -f $(ECO_RESULTS)/6_final.odb || { echo "eco-metal: no routed base at $(ECO_RESULTS)/6_final.odb (make eco)"; exit 1; }
 	mkdir -p $(METAL_RESULTS)
 	cp $(ECO_RESULTS)/6_final.sdc $(METAL_RESULTS)/6_1_fill.sdc
 	cp $(ECO_RESULTS)/chains.tsv $(ECO_RESULTS)/chains_summary.tsv $(ECO_RESULTS)/slice_slots.tsv $(ECO_RESULTS)/spares.tsv $(METAL_RESULTS)/

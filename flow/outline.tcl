@@ -35,3 +35,22 @@ foreach inst [$block getInsts] {
 if {$ties != 7} {
   utl::error FLW 921 "$ties metal-configurable tie cells found, 7 expected"
 }
+
+# named resets
+# The reset nets keep their names so that a metal-only change can reach them. Removing the buffers that drive them would rename them, so their drivers are dont-touch.
+foreach name {rst apb_rst} {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    utl::error FLW 922 "no net $name in the netlist"
+  }
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "NULL"} {
+    utl::error FLW 923 "net $name has no driver"
+  }
+  $driver setDoNotTouch 1
+}

@@ -34,7 +34,7 @@ if args.slots:
         slotted.add(line.split("\t")[0].replace("\\", ""))
 
 # colours by kind, drawn in this order
-kinds = {"logic": (200, 204, 210), "flop": (232, 160, 60), "clock": (60, 150, 80), "slice": (200, 40, 40), "macro": (40, 70, 140)}
+kinds = {"logic": (200, 204, 210), "flop": (232, 160, 60), "clock": (60, 150, 80), "slice": (200, 40, 40), "macro": (40, 70, 140), "spare": (190, 0, 190)}
 boxes = {kind: [] for kind in kinds}
 for entry in section.split(";"):
     match = re.search(r"-\s+(\S+)\s+(\S+).*?\+\s+(?:PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", entry, re.S)
@@ -49,6 +49,8 @@ for entry in section.split(";"):
     x0, y0 = int(x) / dbu, int(y) / dbu
     if master.startswith("fake"):
         kind = "macro"
+    elif name.startswith("spare_"):
+        kind = "spare"
     elif name.replace("\\", "") in slotted:
         kind = "slice"
     elif master.startswith(("SDF", "DFF", "DLL", "DHL")):

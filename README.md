@@ -83,15 +83,15 @@ routing session on a routed database can stop on a pin with no access point
 
 | Folder | Content |
 |---|---|
-| `doc/` | specification (`plan.rst`), interface (`interface.rst`), design review (`design_review.rst`), integration notes (`integration.rst`), release notes (`release.rst`) |
+| `doc/` | specification (`plan.rst`), interface (`interface.rst`), design review (`design_review.rst`), integration notes (`integration.rst`), release notes (`release_1_0.rst`, `release_1_1.rst`) |
 | `rtl/` | SystemVerilog, one module per file; `macros/` holds the simulation models of the RAMs |
 | `model/` | bit-exact Python reference model and its tests |
-| `tb/` | self-checking top-level bench; `tests/cases/` its generated case files (`tests/gen_cases.py`) |
+| `tb/` | self-checking top-level bench, and the gated-clock idle test; `tests/cases/` holds the bench's generated case files (`tests/gen_cases.py`) and the failing cases of the project's own checks |
 | `constraints/` | `func.sdc` and `shift.sdc` |
-| `flow/` | ORFS configuration and the project's hooks: outline, pins, macros, grid, scan, slice placement, clock tree; the hold ECO and the hand-off views |
-| `scripts/` | the project's own checks: floorplan and scan targets, drawn widths, scan shift, four-state reset simulation, clock report, SLVT share, hand-off views against sign-off |
+| `flow/` | ORFS configuration and the project's hooks: outline, pins, macros, grid, scan, slice placement, spare cells, clock tree; the hold ECO, the metal-only ECO stage and the hand-off views |
+| `scripts/` | the project's own checks: floorplan and scan targets, drawn widths, scan shift, four-state reset simulation, clock report, SLVT share, spare cells, `scan_en` timing, hand-off views against sign-off |
 | `handoff/` | the committed hand-off views (LEF, SS and FF Liberty, SDC per mode, slice plan), written by `make handoff` |
-| `signoff/` | sign-off configuration, locked limits and open items |
+| `signoff/` | sign-off configurations of the block (`ibadan_cfr.toml`) and of a metal-only ECO on it (`ibadan_cfr_metal.toml`), their shared part, the locked limits and the open items |
 | `runs/` | the runs table, a record of each run that decided something, and the layout picture |
 
 ## Tools
@@ -109,8 +109,9 @@ mutants and coverage, the flow through global and detailed placement, a check
 of the placed database (macros, supplies, legal placement), `signoff run
 --early` on it, the floorplan and scan target check with its failing case,
 the width check with its failing case,
-the four-state reset simulation and the scan shift simulation through all 16
-chains of the placed netlist.
+the four-state reset simulation, the scan shift simulation through all 16
+chains of the placed netlist, and the gated-clock idle test with its two
+failing cases.
 
 | Command | What it does |
 |---|---|
@@ -123,8 +124,12 @@ chains of the placed netlist.
 | `make check-floorplan` | floorplan and scan targets on the placed design |
 | `make check-widths` | every strap and non-default rule width on M4 to M7 against the deck's W.2 and W.3 rules (with `check-widths-case`, which must fail) |
 | `make handoff` | GDS, abstract LEF, SS and FF Liberty (one session a corner), netlist, SPEF, SDC of each mode with resolved reference pins, slice plan and slots in `build/handoff`, from the ECO database (run `make eco` first) |
-| `make check-views` | the views against sign-off's port timing and the database's pins, then the same check on a LEF with one pin moved, which must fail |
-| `make signoff` | rebuilds to GDS with the ECO, writes the hand-off views, runs `signoff run` and then the project's own checks: scan shift with its failing case, four-state reset, final layout (slice placement, utilisation, chains), clock report (insertion and port skew), SLVT share and the view check |
+| `make check-views` | the views against sign-off's port timing (the FF view against the earliest arrival), the LEF's pins against the database's and release 1.0's, then three failing cases: a pin moved to another edge, a pin shifted one track, an FF view written as for release 1.0 |
+| `make check-gated-clocks` | the gated-clock idle test on the RTL (with `check-gated-clocks-case`, two faulty copies that must fail) |
+| `make spare-report` | the spares on the final database: every one present, unchanged, tied and on the supplies, counts by unit and cell, and the distance from every register to the nearest spare flop and gate (with `spare-report-case`, which must fail) |
+| `make scan-en-report` | the worst `scan_en` setup and hold path in `shift` at `SCAN_EN_CORNER` (with `scan-en-report-case`, which must fail) |
+| `make eco-metal METAL_CHANGE=FILE` | a metal-only change on the routed block: the change's cells mapped onto free spares, the changed nets routed again, the `metal` variant's GDS and views; `make metal-synth` synthesises the changed RTL for equivalence |
+| `make signoff` | rebuilds to GDS with the ECO, writes the hand-off views, runs `signoff run` and then the project's own checks: scan shift with its failing case, four-state reset, final layout (slice placement, utilisation, chains), clock report (insertion and port skew), SLVT share, the view check, the spare report and the `scan_en` report at SS and FF |
 
 A whole `make signoff` from a clean checkout takes about 1 h 50 min on 8
 threads (the release clone: about 65 min to the ECO database, then 35 min of
