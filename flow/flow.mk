@@ -66,7 +66,7 @@ $(METAL_RESULTS)/6_final.gds: flow/eco_metal.tcl $(METAL_CHANGE)
 	@test -n "$(METAL_CHANGE)" || { echo "eco-metal: METAL_CHANGE names no change file"; exit 1; }
 	@test -f $(ECO_RESULTS)/6_final.odb || { echo "eco-metal: no routed base at $(ECO_RESULTS)/6_final.odb (make eco)"; exit 1; }
 	mkdir -p $(METAL_RESULTS)
-	cp $(ECO_RESULTS)/6_final.sdc $(METAL_RESULTS)/6_1_fill.sdc
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(METAL_RESULTS)/6_1_fill.sdc
 	cp $(ECO_RESULTS)/chains.tsv $(ECO_RESULTS)/chains_summary.tsv $(ECO_RESULTS)/slice_slots.tsv $(ECO_RESULTS)/spares.tsv $(METAL_RESULTS)/
 	ECO_ODB=$(ECO_RESULTS)/6_final.odb ECO_CHANGE=$(abspath $(METAL_CHANGE)) \
 	  $(ORFS) FLOW_VARIANT=metal RUN_SCRIPT=$(CURDIR)/flow/eco_metal.tcl RUN_LOG_NAME_STEM=6_0_eco_metal run

@@ -1,7 +1,8 @@
 read_db $::env(SPARE_ODB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set limit_um [expr {[info exists ::env(SPARE_LIMIT_UM)] ? $::env(SPARE_LIMIT_UM) : 30.0}]
+# No register may be farther from a spare flop or gate than half the core's height (51.8 um), which a spread by density meets and a lost or bunched set of clusters does not.
+set limit_um [expr {[info exists ::env(SPARE_LIMIT_UM)] ? $::env(SPARE_LIMIT_UM) : 50.0}]
 set failures {}
 
 proc fail {message} {
