@@ -53,6 +53,9 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/supplies.tcl
 # The pins are placed with the floorplan, so the flow skips its placement without pins and the chains are stitched after the real one. The spares are added after stitching, so they stay out of the chains.
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/after_global_place.tcl
 
+# The extracted slew of one long net came out 2% over the SS limit where the flow's estimate had it under, so repair keeps 10% in hand.
+export SLEW_MARGIN = 10
+
 # clock tree
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/clock_trunk.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -181,8 +181,9 @@ foreach site $sites {
     set column [expr {$column + [[$inst getMaster] getWidth]}]
     dict set members $role $inst
   }
-  set low [tie_net [dict get $members low] L spare_${index}_low]
-  set high [tie_net [dict get $members high] H spare_${index}_high]
+  # The tie nets must not take the ties' own names, which the Verilog and SPEF writers would then give to both.
+  set low [tie_net [dict get $members low] L spare_${index}_tie_low]
+  set high [tie_net [dict get $members high] H spare_${index}_tie_high]
   dict for {role inst} $members {
     foreach iterm [$inst getITerms] {
       if {![$iterm isInputSignal]} continue
