@@ -232,7 +232,11 @@ def main():
 
     chained = [stage for chain in chains if chain for stage in chain[0]]
     names = {inst for inst, _, _ in chained}
-    loose = sorted(inst for inst, cell in netlist.cells.items() if re.match(r"(SDF|DFF)", cell) and inst not in names)
+    # Spare flops stand outside the chains, with their clock tied off until an ECO uses them.
+    spares = sorted(inst for inst, cell in netlist.cells.items() if re.match(r"(SDF|DFF)", cell) and inst.startswith("spare_"))
+    loose = sorted(inst for inst, cell in netlist.cells.items() if re.match(r"(SDF|DFF)", cell) and inst not in names and inst not in spares)
+    if spares:
+        print(f"{len(spares)} spare flops left out of the chains")
     if loose and not errors:
         errors.append(f"{len(loose)} flops are on no chain, among them {', '.join(loose[:3])}")
 
