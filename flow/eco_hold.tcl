@@ -118,11 +118,44 @@ dict for {name net} $touched {
   }
 }
 puts "eco: [llength $added] new cells, [dict size $touched] nets to route again"
+
+# trunk keep-out
+# In the first r10 database this router put a leaf stub 48 nm beside the 72 nm M5 trunk, where sign-off's spacing check wants more, and counted no violation. While the ECO routes, a 48 nm obstruction runs along each side of every trunk wire on M5 to M7, one minimum space away, so new wires keep at least 96 nm from the trunk. The obstructions go before the database is written.
+set keepouts {}
+foreach name {clock_trunk clock_h} {
+  set itr [odb::dbWirePathItr]
+  $itr begin [[$block findNet $name] getWire]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  while {[$itr getNextPath $path]} {
+    while {[$itr getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      set layer [$path_shape cget -layer]
+      if {[$shape isVia] || [$layer getName] ni {M5 M6 M7}} continue
+      set space [$layer getSpacing]
+      set strip [$layer getWidth]
+      lassign [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] x0 y0 x1 y1
+      if {$x1 - $x0 < $y1 - $y0} {
+        set sides [list [list [expr {$x0 - $space - $strip}] $y0 [expr {$x0 - $space}] $y1] [list [expr {$x1 + $space}] $y0 [expr {$x1 + $space + $strip}] $y1]]
+      } else {
+        set sides [list [list $x0 [expr {$y0 - $space - $strip}] $x1 [expr {$y0 - $space}]] [list $x0 [expr {$y1 + $space}] $x1 [expr {$y1 + $space + $strip}]]]
+      }
+      foreach side $sides {
+        lappend keepouts [odb::dbObstruction_create $block $layer {*}$side]
+      }
+    }
+  }
+}
+puts "eco: [llength $keepouts] keep-out strips beside the trunk"
 global_route -end_incremental
 # A fresh session can find no access point for a pin among the wires already there (DRT-1231, seen on a scan flop's SE pin far from any new cell). The guides of every net are in place, so the block is then routed again from them with no wire kept.
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
 if {[catch {detailed_route {*}$route_args} message]} {
   puts "eco: detailed routing stopped ($message), so every signal wire is routed again"
+  foreach keepout $keepouts {
+    odb::dbObstruction_destroy $keepout
+  }
+  set keepouts {}
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
@@ -131,6 +164,10 @@ if {[catch {detailed_route {*}$route_args} message]} {
     }
   }
   detailed_route {*}$route_args
+}
+
+foreach keepout $keepouts {
+  odb::dbObstruction_destroy $keepout
 }
 
 # fill and supplies
