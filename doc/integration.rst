@@ -439,7 +439,9 @@ each chain reach ``scan_out``, which is low whenever ``scan_mode`` is low.
 ``scan_en`` is high while the chains shift. It selects SI at every flop and
 opens every clock gate, the RAM gates included, through the gate's test
 enable. Each of the two pins drives a single port buffer, below which the
-block builds its own tree.
+block builds its own tree. ``shift`` times ``scan_en`` against its 5.0 ns
+budget at both the shift and the capture edges, so the tester may change it
+5.0 ns after an edge.
 
 Each ``scan_in`` drives a ``BUFx2`` port buffer next to its pin. The buffer
 feeds a dont-touch ``HB4xp67`` hold delay placed beside the first flop of the
@@ -694,6 +696,33 @@ edge.
      - 0.450 (M2, M3)
      - 1.08
 
+Spare cells and metal-only changes
+----------------------------------
+
+From release 1.1 the base layers carry 72 clusters of unused cells for fixes
+in metal alone, spread over the logic by its density. Each cluster holds two
+NAND2x1, two NOR2x1, AOI21x1, OAI21x1, XOR2x1, AO22x1 (a multiplexer with an
+inverter on the select), two INVx1, BUFx2, a DFFASRHQNx1 and a TIEHIx1 and
+TIELOx1 pair, all LVT. Inputs are tied within the cluster and outputs are
+free. The spares lie outside the scan chains and off the clock tree, so a
+flop that a change uses must be connected to a clock net by the change. Their
+names begin with ``spare_``, and ``flow/spares.tcl`` writes the list with
+each cluster's unit to ``spares.tsv`` beside the results.
+
+The version field of ID (bits 7 to 4) and BRIDGE bits 3 to 1 come from tie
+cells with a spare TIEHIx1 and TIELOx1 beside each, so a revision sets a bit
+by moving one connection. Release 1.1 reads version 2. The reset nets ``rst``
+and ``apb_rst`` keep their names in the netlist.
+
+A metal-only change is written as netlist edits (``flow/eco_metal.tcl`` gives
+the form) and built with ``make eco-metal METAL_CHANGE=file``. The stage maps
+each new cell onto the nearest free spare of its kind, routes only the changed
+nets and writes the ``metal`` variant's GDS and views.
+``signoff/ibadan_cfr_metal.toml`` then holds the result to the base database
+with its ``[frozen]`` table: ports, pins, pin order, outline, placement and
+every base-layer cell unchanged, with the spares excepted. A new instance of
+the same outline and pins therefore needs new metal and via masks only.
+
 Hand-off views
 --------------
 
@@ -751,8 +780,8 @@ Hand-off views
        ``g_branch[1].u_clip_loop.error_loop[12]$_SDFF_PP0_/CLK`` for
        ``dsp_clk`` and ``u_bridge.u_sync_ready.stage1$_DFF_P_/CLK`` for
        ``apb_clk``), so they need the netlist and its SPEF with propagated
-       clocks. ``shift`` holds ``scan_en`` high, so no mode times a capture
-       cycle with ``scan_en`` low and ``scan_mode`` high.
+       clocks. ``shift`` leaves ``scan_en`` free and times it against its
+       budget, so it covers the capture cycle that follows the last shift.
    * - Slice plan
      - ``slice_plan``
      - Everything but the column of each loop and filter register, given in

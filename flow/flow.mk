@@ -35,7 +35,7 @@ flow-clean:
 	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(FLOW_BUILD)/objects
 
 # hold ECO on the routed block
-# The flow times and repairs func alone, so the paths that only shift times (scan_in into the first flop of each chain, the reset pins into their synchronisers) are mended on the routed database, at its extracted parasitics, and the block is streamed again as the eco variant.
+# The flow times and repairs func alone, so the paths that only shift times (scan_in into the first flop of each chain, the reset pins into their synchronisers) are mended on the routed database, at its extracted parasitics. A second step swaps the threshold voltage of cells on func setup paths that routing left short, which moves no cell and no wire. The block is then streamed again as the eco variant.
 ECO_RESULTS = $(FLOW_BUILD)/results/asap7/ibadan_cfr/eco
 ECO_HOLD_MARGIN = 10
 
@@ -45,12 +45,16 @@ eco: $(ECO_RESULTS)/6_final.gds
 $(FLOW_RESULTS)/6_final.gds:
 	$(ORFS) finish
 
-$(ECO_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.gds flow/eco_hold.tcl constraints/shift.sdc
+ECO_SETUP_MARGIN = 10
+
+$(ECO_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.gds flow/eco_hold.tcl flow/eco_setup.tcl constraints/shift.sdc constraints/func.sdc
 	mkdir -p $(ECO_RESULTS)
 	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(FLOW_RESULTS)/chains.tsv $(FLOW_RESULTS)/chains_summary.tsv $(FLOW_RESULTS)/slice_slots.tsv $(FLOW_RESULTS)/spares.tsv $(ECO_RESULTS)/
 	ECO_ODB=$(FLOW_RESULTS)/6_final.odb ECO_SPEF=$(FLOW_RESULTS)/6_final.spef ECO_SDC=$(CURDIR)/constraints/shift.sdc ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	  $(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=6_0_eco run
+	ECO_ODB=$(ECO_RESULTS)/6_1_fill.odb ECO_SPEF=$(FLOW_RESULTS)/6_final.spef ECO_SDC=$(CURDIR)/constraints/func.sdc ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	  $(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/eco_setup.tcl RUN_LOG_NAME_STEM=6_0_eco_setup run
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
 # metal-only ECO on the routed block
