@@ -27,6 +27,8 @@ source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 repair_timing -setup -sequence vt_swap -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 global_route -end_incremental
+# The incremental router drops the wires of every net on a swapped cell, so those nets are routed again. In the rebuilt r10 the five nets of the swapped flop were left without wires when this step was missing.
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_setup_route_drc.rpt -verbose 1
 
 set swapped 0
 foreach inst [$block getInsts] {

@@ -123,38 +123,6 @@ for {set round 0} {$round < 6} {incr round} {
 }
 puts "clock balance: $inserted buffers"
 
-# late port registers
-# A sample port register more than 20 ps after the target takes its clock from the net above its leaf buffer, which saves that buffer's delay. That net belongs to the same clock gate, so the clock keeps its function. The port budgets count from the mean arrival, and the first r10 database had a west input register 32.5 ps after the mean, against 30.
-set port_cells {}
-foreach pin [concat \
-    [get_fanout -endpoints_only -from [get_ports {in_*} -filter "direction == input"]] \
-    [get_fanin -startpoints_only -to [get_ports {out_*} -filter "direction == output"]]] {
-  set cell [get_cells -quiet -of_objects $pin]
-  if {$cell ne ""} {
-    dict set port_cells [get_full_name $cell] $cell
-  }
-}
-set hopped 0
-dict for {name cell} $port_cells {
-  set pin [get_pins -quiet -of_objects $cell -filter "is_register_clock"]
-  if {$pin eq ""} continue
-  set arrival [get_property $pin arrival_max_rise]
-  if {$arrival eq "" || $arrival - $::balance_target <= 20.0} continue
-  set inst [sta::sta_to_db_inst $cell]
-  set iterm [$inst findITerm CLK]
-  set leaf_driver [[driver_of [$iterm getNet]] getInst]
-  if {![regexp {^BUF} [[$leaf_driver getMaster] getName]]} continue
-  set above [[$leaf_driver findITerm A] getNet]
-  $iterm disconnect
-  $iterm connect $above
-  puts [format "clock: %s at %.1f ps moved above its leaf buffer" $name $arrival]
-  incr hopped
-}
-if {$hopped} {
-  estimate_parasitics -placement
-}
-puts "clock: $hopped late port registers moved above their leaf buffer"
-
 # RAM clock gates
 # Each RAM's own gate hangs on the trunk with the register gates, so its pin is clocked early. A BUFx12f beside the pin keeps its slew low, and BUFx4f go in above it until the pin's arrival is near the registers' target, as long as it stays under the ceiling.
 set ram_pins [dict create]
