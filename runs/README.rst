@@ -5,7 +5,7 @@ Each row is one run of the flow on the full design. WNS and TNS are setup at
 SS with 5% OCV and 35 ps uncertainty (ideal clocks before the tree), hold is at
 FF, and area is the standard-cell area reported by the flow at that stage.
 Figures that rest on the RAM macros' typical-only views are estimates.
-``signoff.csv`` holds the main figures of r09 and is written by
+``signoff.csv`` holds the main figures of r09 (r10 did not sign off) and is written by
 ``make signoff SIGNOFF_RECORD=--record``; signoff's ``record`` check compares
 later runs with it.
 
@@ -144,3 +144,26 @@ later runs with it.
      - 0
      - 55,004
      - 6,611 (cells)
+   * - r10, first database
+     - 3d40cd1 (flow e2f569c to 039e06a)
+     - 4
+     - final database, ECO and GDS, sign-off: SIGNOFF FAIL
+     - +13.1
+     - 0
+     - not judged (netlist unreadable)
+     - 0
+     - 1 (M5 spacing beside the trunk)
+     - 56,427
+     - 6,756 (cells)
+   * - r10
+     - 3d40cd1, a clean clone (flow c81e9bf)
+     - 4
+     - final database, ECO and GDS; sign-off: SIGNOFF FAIL (routing, lvs, parasitics, clocks)
+     - +17.9 (met)
+     - 0
+     - +3.3 func FF, +3.3 shift FF
+     - 0
+     - 0 (5 open nets)
+     - 56,682
+     - 6,774 (cells)
+

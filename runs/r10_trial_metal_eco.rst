@@ -1,0 +1,51 @@
+r10 trial: a metal-only revision from spares
+=============================================
+
+The trial makes a revision of the r10 base in metal alone, on the scratch
+branch ``eco-trial``, which is not released. It raises the version field to 3
+and adds one function, a sticky ERROR bit in BRIDGE[1] that is set when an
+APB transfer ends with PSLVERR and cleared only by the APB reset. The RTL,
+specification, model and bench changed to match on the branch (commit
+1d1c954), where the bench passes on the new RTL. Its new directed check fails
+on release 1.1's RTL:
+
+.. code-block:: text
+
+   BENCH FAIL BRIDGE reads 00000001 (PSLVERR 0) after a transfer that ends with PSLVERR (test apb_reset, ...)
+
+The change
+----------
+
+The netlist edits are in ``eco/version3/change.tcl`` on the branch, in the
+form that ``flow/eco_metal.tcl`` reads. The flag's next state is
+``!apb_rst & (error_seen | pready & pslverr)``, built from the registers' QN
+outputs as NOR2(apb_rst, INV(OAI21(!pready, !pslverr, !error_seen))), with a
+second inverter for the read. The version bit moves from its tie-low cell to
+a spare tie-high beside it, and BRIDGE[1] moves from its spare tie to the new
+inverter. ``make eco-metal METAL_CHANGE=eco/version3/change.tcl`` mapped the
+change onto the nearest free spares:
+
+.. code-block:: text
+
+   cell          kind   spare                                     x_um     y_um     distance_um
+   version_bit0  high   spare_tie_u_apb_regs_g_version_1__high    54.837   103.005  0.3
+   error_flop    flop   spare_31_flop                             60.696   84.375   28.2
+   error_set     oai21  spare_31_oai21                            61.128   84.105   20.0
+   error_hold    inv    spare_31_inv_0                            61.857   84.645   1.3
+   error_next    nor2   spare_42_nor2_0                           67.554   92.205   11.9
+   error_read    inv    spare_42_inv_0                            68.931   92.745   17.9
+   eco: 6 spares used, 12 nets to route again
+
+Distance is from the centroid of what each cell connects to. The flop's set
+and reset stay on its cluster's tie-high, and its clock joins the leaf net of
+``u_apb_regs.apb_pslverr``. No cell was added, moved or removed.
+
+Outcome
+-------
+
+TRIAL_OUTCOME
+
+The first attempt, on the first r10 base, mapped the same cells and routed,
+but could not be judged: that base wrote tie nets under the tie cells' own
+names, and sign-off's netlist reader refused it (``Cannot add cell
+`\spare_0_high'``) in the frozen check too.
