@@ -175,7 +175,7 @@ Own checks on r10 (clean clone):
    * - spare report
      - pass
    * - ``scan_en`` at SS and FF, and the view check
-     - scan_en: pass, worst setup +4,434.9 ps at SS and +4,632.5 ps at FF, worst hold +72.4 ps at SS and +53.3 ps at FF; view check: VIEWS
+     - scan_en: pass, worst setup +4,434.9 ps at SS and +4,632.5 ps at FF, worst hold +72.4 ps at SS and +53.3 ps at FF; view check: pass, 63 rows, 0 failures, with its three failing cases
 
 .. list-table:: r10 against r09 (sign-off figures, SS unless named)
    :header-rows: 1

@@ -43,7 +43,54 @@ and reset stay on its cluster's tie-high, and its clock joins the leaf net of
 Outcome
 -------
 
-TRIAL_OUTCOME
+The variant was judged with ``signoff/ibadan_cfr_metal.toml`` in two partial
+runs (``--only``), because a whole run did not fit in the time left:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed
+   PASS  equiv        6 of 6 items passed      (with the resynthesised RTL of the branch)
+   PASS  frozen       8 of 8 items passed      note: clock_tree: frozen.except allows 1 changes
+   PASS  rtl          6 of 6 items passed
+   PASS  structure    7 of 7 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  parasitics   3 of 3 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  crossings    8 of 8 items passed
+   FAIL  clocks       14 of 16 items passed    slew/func/TT: 97.065 ps (at most 60), 82 of 4113 pins over
+
+The frozen check counted 1 cell added and 2 removed in the netlist, 0 resized
+and 0 moved, and 18 nets rerouted. The added cell is the spare flop, which
+joins the logic, and the removed ones are the two tie cells whose outputs the
+change took away. Every base-layer cell stands where it stood. The clock slew
+failure is the base's own (the same 82 pins, see the r10 record), not the
+change's.
+
+.. list-table:: Timing after the change (sign-off, ps)
+   :header-rows: 1
+
+   * - Figure
+     - r10 base
+     - trial
+   * - setup, func SS / TT / FF
+     - +17.9 / +288.5 / +398.3
+     - +13.7 / +288.4 / +397.5
+   * - hold, func SS / FF
+     - +22.9 / +3.3
+     - +44.3 / +16.6
+   * - hold, shift FF
+     - +3.3
+     - +8.6
+
+The stage's routing ran ``detailed_route`` over the whole die, which also
+routed the five nets that the base's setup step had left without wires. That
+is why ``parasitics`` passes here and fails on the base, and why hold and
+setup moved on paths that the change does not touch.
+
+Not run on the trial: lock, design, coverage, mutants, gatesim, size,
+placement, macros, grid, routing, antenna, power, ir, drc, lvs, corners, sdc,
+constrained, exceptions and goals. The trial therefore did not pass the whole
+of sign-off. What is known to stop it is the base's clock slew at TT.
 
 The first attempt, on the first r10 base, mapped the same cells and routed,
 but could not be judged: that base wrote tie nets under the tie cells' own

@@ -68,7 +68,7 @@ on the RAMs' typical-only timing and power views are estimates.
 | Scan | 16 chains within 5% | 16 chains of 256 to 257 flops, one lockup latch, spares outside; the shift simulation passes on the final netlist and fails on a copy with one SI tied low | r10 |
 | Slice placement | every scripted register within 1 um of its slot | passes on the routed block | r10 |
 | Spares | 1.5% to 3% of the placed cells | 1,022 cells (1.8%), every register within 44.0 um of a spare flop and 42.6 um of a spare gate | r10 spare report |
-| Hand-off views against sign-off | not specified | not compared on r10 (the check needs a finished sign-off run of its own database) | none |
+| Hand-off views against sign-off | not specified | 63 rows within their limits, the FF view against the earliest arrival; LEF pins equal to release 1.0's | r10 view check |
 | Power, sustained workload at TT | not specified | 43.7 mW, of which 28.7 mW in the RAMs (estimate) | r10 |
 
 The mutants that survive are the same four as in release 1.0: two clock-gate
