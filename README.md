@@ -49,7 +49,7 @@ on the RAMs' typical-only timing and power views are estimates.
 | Bit-exact with the model, both branches, set switch mid-stream | pass | pass, 12 bench runs on RTL, synthesised and final netlists | r10 bench, gatesim |
 | Throughput | 100% | 100% | r10 |
 | Latency without the programmed delay | at most 16 cycles | 12 | r10 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 97% of 30, 85% of 20 in control | r10 mutants |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 in control | r10 mutants |
 | Coverage | 90% of lines and branches | 100% of lines, 99.1% of branches | r10 coverage |
 | Placed cells | about 50,000 | 56,682 standard cells with 1,022 spares, 8 macros | r10 |
 | Setup, func | met at SS, TT, FF | +17.9 ps SS, +288.5 ps TT, +398.3 ps FF | r10 |
@@ -67,7 +67,7 @@ on the RAMs' typical-only timing and power views are estimates.
 | DRC, LVS | clean | DRC 0 markers beyond stock; **open**: LVS and routing find the 5 unwired nets | r10 |
 | Scan | 16 chains within 5% | 16 chains of 256 to 257 flops, one lockup latch, spares outside; the shift simulation passes on the final netlist and fails on a copy with one SI tied low | r10 |
 | Slice placement | every scripted register within 1 um of its slot | passes on the routed block | r10 |
-| Spares | 1.5% to 3% of the placed cells | 1,022 cells (1.8%), every register within 44.0 um of a spare flop and 42.6 um of a spare gate | r10 spare report |
+| Spares (specification, Spare cells) | 1.5% to 3% of the placed cells | 1,022 cells (1.8%), every register within 44.0 um of a spare flop and 42.6 um of a spare gate | r10 spare report |
 | Hand-off views against sign-off | not specified | 63 rows within their limits, the FF view against the earliest arrival; LEF pins equal to release 1.0's | r10 view check |
 | Power, sustained workload at TT | not specified | 43.7 mW, of which 28.7 mW in the RAMs (estimate) | r10 |
 
