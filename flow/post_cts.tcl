@@ -72,6 +72,63 @@ foreach entry $::ram_clock_pins {
   incr index
 }
 
+# crowded tree nets
+# In r10 the tree builder left one net of the branch 0 input gate driving 18 leaf buffers at 53 ps of slew, where every other net drives 14 at most at 44 ps at worst, and the input port registers below it arrived 32.5 ps after the mean. A net that drives more than 14 buffers gets a copy of its driver, fed from the same net, which takes the half of the buffers on the far side of their median.
+proc centroid {iterms} {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    set box [[$iterm getInst] getBBox]
+    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2}]
+    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2}]
+  }
+  set count [llength $iterms]
+  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
+set splits 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [driver_of $net]
+  if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} continue
+  set buffers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+      lappend buffers $iterm
+    }
+  }
+  if {[llength $buffers] <= 14} continue
+
+  set xs [lmap iterm $buffers {[[$iterm getInst] getBBox] xMin}]
+  set ys [lmap iterm $buffers {[[$iterm getInst] getBBox] yMin}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? "xMin" : "yMin"}]
+  set ordered [lsort -command [list apply {{axis a b} {
+    expr {[[[$a getInst] getBBox] $axis] - [[[$b getInst] getBBox] $axis]}
+  }} $axis] $buffers]
+  set half [expr {[llength $ordered] / 2}]
+  set near [lrange $ordered 0 [expr {$half - 1}]]
+  set far [lrange $ordered $half end]
+
+  set original [$driver getInst]
+  set copy [odb::dbInst_create $block [$original getMaster] "clock_split_$splits"]
+  set copy_net [odb::dbNet_create $block "clock_split_${splits}_net"]
+  $copy_net setSigType CLOCK
+  [$copy findITerm A] connect [[$original findITerm A] getNet]
+  [$copy findITerm Y] connect $copy_net
+  foreach iterm $far {
+    set inst [$iterm getInst]
+    $iterm disconnect
+    [$inst findITerm A] connect $copy_net
+  }
+  foreach {inst loads} [list $original $near $copy $far] {
+    lassign [centroid $loads] x y
+    $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$y - [[$inst getMaster] getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+  }
+  puts "clock: [$net getName] split, [llength $near] and [llength $far] buffers"
+  incr splits
+}
+
 # port budgets follow the built tree
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
