@@ -152,9 +152,9 @@ named by their ``+test`` argument.
        field and three spare BRIDGE bits come from tie cells with spare ties
        beside them. A scripted metal-only ECO stage maps a change onto the
        nearest free spares.
-     - run r10 (sign-off of the base with the spares, ``make spare-report``)
+     - run r11 (sign-off of the base with the spares, ``make spare-report``)
        and the trial metal ECO on branch ``eco-trial`` (record
-       ``runs/r10_trial_metal_eco.rst``)
+       ``runs/r11_trial_metal_eco.rst``)
    * - R14
      - The predistorter's hold check at FF uses the fast view's
        clock-to-output, which was the latest arrival with no early derate,
@@ -165,6 +165,7 @@ named by their ``+test`` argument.
        with the early derate, and the SS view keeps the latest figures.
      - ``make check-views``, which compares the FF clock-to-output with
        sign-off's earliest arrival and fails on a view written the 1.0 way
+       (63 rows within their limits on run r11)
    * - R15
      - ``func`` held ``scan_en`` at 0 and ``shift`` at 1, so its tree to
        about 4,100 SE pins and the clock gates' test enables was timed in no
@@ -174,7 +175,7 @@ named by their ``+test`` argument.
      - ``shift`` times ``scan_en`` as an input with its 5.0 ns budget and
        with no case analysis on it.
      - sign-off's slack in ``shift`` and ``make scan-en-report`` at SS and FF
-       on run r10, and the scan shift simulation on its final netlist
+       on run r11, and the scan shift simulation on its final netlist
    * - R16
      - An enable held high on the delay RAM's lower-half gate or on a
        transport gate only adds clock edges, so the bench, which sees the

@@ -21,7 +21,7 @@ flow derives the outline from each synthesis and places the pins from the
 macro positions, so the outline and the pin positions are figures of a run
 like the rest.
 
-.. list-table:: Outline, r09
+.. list-table:: Outline, r11
    :header-rows: 1
 
    * - Item
@@ -42,7 +42,7 @@ Every signal pin centre lies on a track of its layer: 0.012 um plus a
 multiple of 0.048 um from the origin, for M4 in y and for M5 in x. Positions
 in the tables are pin centres along the edge.
 
-.. list-table:: West edge (x = 0), r09
+.. list-table:: West edge (x = 0), r11
    :header-rows: 1
    :widths: 52 10 12 13 13
 
@@ -64,7 +64,7 @@ in the tables are pin centres along the edge.
      - 53.100
      - 65.772
 
-.. list-table:: East edge (x = 169.344), r09
+.. list-table:: East edge (x = 169.344), r11
    :header-rows: 1
    :widths: 52 10 12 13 13
 
@@ -90,7 +90,7 @@ Both branches start at the centre line (y = 52.92) and grow away from it,
 branch 0 to the north and branch 1 to the south. Valid and sym come first,
 then bit 0 to bit 15 with I nearer the centre than Q.
 
-.. list-table:: North edge (y = 105.840), r09
+.. list-table:: North edge (y = 105.840), r11
    :header-rows: 1
    :widths: 52 10 12 13 13
 
@@ -140,7 +140,7 @@ then bit 0 to bit 15 with I nearer the centre than Q.
      - 77.868
      - 89.772
 
-.. list-table:: South edge (y = 0), r09
+.. list-table:: South edge (y = 0), r11
    :header-rows: 1
    :widths: 52 10 12 13 13
 
@@ -161,20 +161,24 @@ Clocks
 ``dsp_clk`` drives one ``BUFx12f_ASAP7_75t_L`` just inside the south edge
 and nothing else. From it a trunk runs to the centre of the block and splits
 in an H to four quadrant taps. The clock gates hang below the taps, and the
-tree builder's leaves below the gates. ``apb_clk`` enters on the north edge
-and passes a chain of ``BUFx2`` delay buffers (11 in r09), so that its mean
+tree builder's leaves below the gates. Where a net of the built tree drives
+more than 14 buffers, a copy of its driver takes half of them (three nets in
+r11), and gated groups that arrive early get ``BUFx4f_ASAP7_75t_L`` at their
+top (64 in r11). ``apb_clk`` enters on the north edge
+and passes a chain of ``BUFx2`` delay buffers (11 in r11), so that its mean
 arrival at the registers is within 15 ps of that of ``dsp_clk``.
 
 Each RAM has a clock gate of its own, an ``ICGx4_ASAP7_75t_R`` placed beside
 its clock pin and fed from the taps with the other gates. A
 ``BUFx12f_ASAP7_75t_L`` drives the RAM's clock pin, and a chain of
-``BUFx4f_ASAP7_75t_L`` between the gate and that buffer (two to five in r09)
+``BUFx4f_ASAP7_75t_L`` between the gate and that buffer (two to five in r11)
 brings the pin to about the registers' mean arrival. Registers that the tree
 builder left more than 50 um from their leaf driver have a
 ``BUFx4f_ASAP7_75t_L`` of their own at the centre of their group, added by
-the hold ECO. In r09 these are seven buffers over 19 registers, the
-``set_now``, ``bound_set`` and ``bound_enable`` registers of both clip loops
-and one snapshot write register.
+the hold ECO. In r11 these are five buffers over 22 registers, the
+``set_now``, ``bound_set`` and ``bound_enable`` registers of both clip loops,
+the ``enabled_now`` register of branch 1 and the ``enable_a``, ``enable_b``
+and ``write`` registers of the branch 1 snapshot.
 
 The port budgets count from the mean clock arrival at the block's registers,
 taken midway between early and late arrival (the arrival without the SDC's
@@ -184,7 +188,7 @@ and the predistorter then see their registers clocked together with the
 block's mean, and the spread of the block's own port registers about that
 mean is already inside the block's timing.
 
-.. list-table:: Mean register arrival that the port budgets count from, r09
+.. list-table:: Mean register arrival that the port budgets count from, r11
    :header-rows: 1
 
    * - Clock
@@ -192,13 +196,13 @@ mean is already inside the block's timing.
      - TT (ps)
      - FF (ps)
    * - ``dsp_clk``
-     - 268.5
-     - 198.1
-     - 158.8
+     - 276.9
+     - 205.7
+     - 165.9
    * - ``apb_clk``
-     - 274.1
-     - 197.8
-     - 153.0
+     - 274.4
+     - 198.2
+     - 153.3
 
 The SS and FF figures were measured on the routed database with its SPEF.
 The TT figures are those of the sign-off timing. The table below gives the
@@ -207,7 +211,7 @@ derate, as the clock report gives it, and "midway" is halfway between early
 and late arrival. The sinks are 4,036 register clock pins and 10 RAM clock
 pins, and 136 of the registers sit on the sample ports.
 
-.. list-table:: ``dsp_clk`` insertion, r09 (ps)
+.. list-table:: ``dsp_clk`` insertion, r11 (ps)
    :header-rows: 1
 
    * - Corner
@@ -220,41 +224,41 @@ pins, and 136 of the registers sit on the sample ports.
      - RAM clock pins, range
    * - SS
      - late
-     - 290.6
-     - 270.1 to 333.2
-     - 300.5
-     - 276.9 to 316.1
-     - 39.2
-     - 276.1 to 294.2
+     - 299.5
+     - 270.6 to 342.8
+     - 312.0
+     - 278.2 to 318.0
+     - 39.7
+     - 279.9 to 298.8
    * - SS
      - midway
-     - 268.5
-     - 248.7 to 307.8
-     - 277.5
-     - 257.3 to 292.6
-     - 35.3
-     - 256.8 to 273.8
+     - 276.8
+     - 251.6 to 316.7
+     - 288.5
+     - 258.7 to 294.3
+     - 35.6
+     - 259.8 to 277.8
    * - FF
      - late
-     - 170.9
-     - 158.3 to 205.9
-     - 177.2
-     - 162.9 to 186.2
-     - 23.3
-     - 162.0 to 174.4
+     - 178.6
+     - 160.1 to 212.7
+     - 187.1
+     - 165.3 to 192.9
+     - 27.6
+     - 167.7 to 179.6
    * - FF
      - midway
-     - 158.8
-     - 148.0 to 191.3
-     - 164.5
-     - 152.1 to 172.9
-     - 20.8
-     - 150.9 to 163.1
+     - 165.9
+     - 149.4 to 197.7
+     - 173.7
+     - 154.2 to 178.9
+     - 24.7
+     - 156.1 to 167.5
 
-The latest sinks are the four ``set_now`` registers of branch 0, which hang
-below one of the hold ECO's buffers (333.2 ps late at SS, r09). ``apb_clk``
-reaches its 84 clock pins at 291.4 to 294.8 ps late at SS and at 161.4 to
-164.6 ps late at FF (r09).
+The latest sinks are the four ``bound_set`` registers and the
+``bound_enable`` register of branch 1, which hang below one of the hold ECO's
+buffers (342.8 ps late at SS, r11). ``apb_clk`` reaches its 84 clock pins at
+292.1 to 294.8 ps late at SS and at 162.0 to 164.8 ps late at FF (r11).
 
 The FF rows were measured with only the FF corner loaded, in the same way as
 the clock report measures SS. ``openroad -no_splash -exit`` ran a script that
@@ -288,7 +292,7 @@ uncertainty (35 ps setup, 8 ps hold) and a 5% derate. The budgets assume that
 a ``BUFx2_ASAP7_75t_R`` drives every input and that every output drives
 10 fF.
 
-.. list-table:: Port budgets in the ``func`` mode, with the slack of r09
+.. list-table:: Port budgets in the ``func`` mode, with the slack of r11
    :header-rows: 1
 
    * - Ports
@@ -301,27 +305,27 @@ a ``BUFx2_ASAP7_75t_R`` drives every input and that every output drives
      - ``dsp_clk``
      - 430 ps
      - 0 ps
-     - 220.4 ps
-     - 33.7 ps
+     - 191.1 ps
+     - 28.6 ps
    * - ``out_b0_*``, ``out_b1_*`` (output delay)
      - ``dsp_clk``
      - 490 ps
      - 0 ps
-     - 253.7 ps
-     - 58.1 ps
+     - 255.9 ps
+     - 66.9 ps
    * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``,
        ``apb_pwdata`` (input delay)
      - ``apb_clk``
      - 5.0 ns
      - 0 ns
-     - 4,513.6 ps
-     - 24.7 ps
+     - 4,504.8 ps
+     - 24.4 ps
    * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr`` (output delay)
      - ``apb_clk``
      - 5.0 ns
      - 0 ns
-     - 4,798.2 ps
-     - 49.4 ps
+     - 4,782.4 ps
+     - 49.2 ps
 
 The interpolator abuts the west edge, so its output pins must lie on M4 at
 the heights of the west table. Its samples must reach the block's pins no
@@ -401,7 +405,7 @@ runs from ``scan_in[n]`` to ``scan_out[n]``. ``SDFH`` has only QN, so every
 stage inverts, and a chain of odd length delivers the complement of what was
 shifted in.
 
-.. list-table:: Scan chains, r09
+.. list-table:: Scan chains, r11
    :header-rows: 1
 
    * - Chains
@@ -447,7 +451,7 @@ Each ``scan_in`` drives a ``BUFx2`` port buffer next to its pin. The buffer
 feeds a dont-touch ``HB4xp67`` hold delay placed beside the first flop of the
 chain, because that flop can be clocked well after the mean arrival that the
 pin's hold budget counts from. The worst hold slack of a ``scan_in`` pin in
-``shift`` is 22.8 ps at FF, 26.2 ps at TT and 39.7 ps at SS (r09).
+``shift`` is 30.8 ps at FF, 38.2 ps at TT and 54.9 ps at SS (r11).
 
 Power
 -----
@@ -460,7 +464,7 @@ kit's typical Liberty power under the workload plus the specification's
 stated power of that macro, so every RAM figure, the total and the supply
 currents are estimates.
 
-.. list-table:: Power of the workload at TT, r09
+.. list-table:: Power of the workload at TT, r11
    :header-rows: 1
 
    * - Part
@@ -470,7 +474,7 @@ currents are estimates.
    * - Registers
      - 4.7
    * - Other logic
-     - 6.7
+     - 6.8
    * - Delay RAMs, two (estimate)
      - 10.7
    * - Coefficient RAMs, two (estimate)
@@ -478,13 +482,13 @@ currents are estimates.
    * - Snapshot RAMs, four (estimate)
      - 16.5
    * - Total (estimate)
-     - 43.6
+     - 43.7
 
-Leakage is 1.2 mW of the total. Each rail carries 62.3 mA, and 16 instances
-draw 0.70 W (r09, estimates). Each RAM clock is gated by the RAM's chip
+Leakage is 1.2 mW of the total. Each rail carries 62.4 mA, and 16 instances
+draw 0.70 W (r11, estimates). Each RAM clock is gated by the RAM's chip
 enable, so a RAM draws Liberty clock power only in the cycles that access
 it. Most of the RAM power is therefore the specification's stated power,
-23.2 of the 28.7 mW in r09.
+23.2 of the 28.7 mW in r11.
 
 Static drop
 -----------
@@ -494,18 +498,18 @@ on M9, with the power of the workload above. The chip grid's drop to those
 pins adds to it, so the chip's own share of the specification's 2.5% per
 rail is 2.5% less the block's figure for that rail.
 
-.. list-table:: Static drop from the M9 pins, r09 (estimate)
+.. list-table:: Static drop from the M9 pins, r11 (estimate)
    :header-rows: 1
 
    * - Worst at
      - VDD
      - VSS
    * - Delay RAM pins
-     - 7.8 mV (1.12%)
+     - 7.9 mV (1.12%)
      - 7.0 mV (1.00%)
    * - Standard cells
      - 5.5 mV (0.78%)
-     - 4.7 mV (0.67%)
+     - 6.1 mV (0.87%)
    * - Snapshot RAM pins
      - 4.5 mV (0.64%)
      - 4.1 mV (0.59%)
@@ -518,8 +522,8 @@ rail is 2.5% less the block's figure for that rail.
 
 The worst node of both rails is on the delay RAM of branch 0 in the
 north-west corner, at (5.26, 88.08) on VDD and (5.26, 87.70) on VSS. The
-chip's share is therefore 1.38% (9.7 mV) on VDD and 1.50% (10.5 mV) on
-VSS (r09).
+chip's share is therefore 1.38% (9.6 mV) on VDD and 1.50% (10.5 mV) on
+VSS (r11).
 
 Power grid
 ----------
@@ -531,7 +535,7 @@ edge and lie under the abstract's obstruction, so the chip cannot connect to
 them directly. In each pair VSS lies west of VDD on M9 and south of VDD on
 M8, with 1.6 um between them.
 
-.. list-table:: M8 and M9 straps, r09
+.. list-table:: M8 and M9 straps, r11
    :header-rows: 1
 
    * - Layer
@@ -581,11 +585,11 @@ width. The abstract's obstruction covers the M9 pins as well, so the chip's
 grid tool must be allowed to overlap pins of the same net.
 
 With ideal supplies, the workload draws the following currents through the
-pins, 62.3 mA on each rail. The largest currents pass through the pair over
+pins, 62.4 mA on each rail. The largest currents pass through the pair over
 the delay RAMs in the west and the two pairs over the snapshot RAMs in the
 east.
 
-.. list-table:: Current through each M9 pin, r09 (estimate, mA)
+.. list-table:: Current through each M9 pin, r11 (estimate, mA)
    :header-rows: 1
 
    * - Pair
@@ -595,7 +599,7 @@ east.
      - VDD
    * - 1
      - 5.68 to 7.28
-     - 14.9
+     - 15.0
      - 8.88 to 10.48
      - 15.5
    * - 2
@@ -605,7 +609,7 @@ east.
      - 6.3
    * - 3
      - 48.88 to 50.48
-     - 4.7
+     - 4.6
      - 52.08 to 53.68
      - 4.6
    * - 4
@@ -615,12 +619,12 @@ east.
      - 4.2
    * - 5
      - 92.08 to 93.68
-     - 4.6
+     - 4.7
      - 95.28 to 96.88
      - 4.7
    * - 6
      - 113.68 to 115.28
-     - 5.8
+     - 5.7
      - 116.88 to 118.48
      - 6.6
    * - 7
@@ -630,7 +634,7 @@ east.
      - 9.9
    * - 8
      - 156.88 to 158.48
-     - 11.8
+     - 11.9
      - 160.08 to 161.68
      - 10.6
 
@@ -672,7 +676,7 @@ from the pin rows to route to them: the outputs on the east edge, the bus
 and scan pins on the north edge and the clock and reset pins on the south
 edge.
 
-.. list-table:: Nearest routed shapes to each edge, r09 (um)
+.. list-table:: Nearest routed shapes to each edge, r11 (um)
    :header-rows: 1
 
    * - Edge
@@ -681,19 +685,19 @@ edge.
      - Cells and RAMs
    * - West
      - 0.033 (M4), 0.036 (M2, M3)
-     - 1.113 (M4), 1.116 (M2, M3)
+     - 1.116 (M2, M3), 1.149 (M4)
      - 1.08
    * - East
      - 0.159 (M4), 0.162 (M2, M3)
-     - 1.419 (M4), 1.422 (M3)
+     - 1.458 (M2), 1.635 (M4)
      - 1.08
    * - North
      - 0.168 (M4, M5), 0.171 (M3)
-     - 0.756 (M2, M3)
+     - 0.486 (M2, M3)
      - 1.08
    * - South
-     - 0.208 (M5)
-     - 0.450 (M2, M3)
+     - 0.048 (M4, M5), 0.051 (M3)
+     - 0.261 (M2, M3)
      - 1.08
 
 Spare cells and metal-only changes
@@ -760,8 +764,8 @@ Hand-off views
        load adds carries no derate. The remaining arcs carry no OCV derate,
        because ``write_timing_model`` sets the SDC's 5% aside, so the setup
        constraints and the SS hold constraints are less strict than
-       sign-off's by about 5% of the delay they span (14 to 31 ps at SS and
-       8 to 17 ps at FF on the sample and APB inputs in r09).
+       sign-off's by about 5% of the delay they span (14 to 32 ps at SS and
+       8 to 17 ps at FF on the sample and APB inputs in r11).
        VDD and VSS are plain input pins, and there is no power or leakage
        data. Paths through the RAMs rest on the RAMs' typical-only views.
    * - Netlist
@@ -776,9 +780,9 @@ Hand-off views
      - ``func.sdc``, ``shift.sdc``
      - A form usable on the Liberty views alone. Both source nothing and
        name the reference pin of each port budget, the clock pin of the
-       register nearest the mean clock arrival (in ``func``,
-       ``g_branch[1].u_clip_loop.error_loop[12]$_SDFF_PP0_/CLK`` for
-       ``dsp_clk`` and ``u_bridge.u_sync_ready.stage1$_DFF_P_/CLK`` for
+       register nearest the mean clock arrival (in ``func`` in r11,
+       ``u_coef_loader.g_branch[1].g_pair[2].low_word[14]$_DFF_P_/CLK`` for
+       ``dsp_clk`` and ``u_bridge.req_wdata_held[21]$_DFFE_PP_/CLK`` for
        ``apb_clk``), so they need the netlist and its SPEF with propagated
        clocks. ``shift`` leaves ``scan_en`` free and times it against its
        budget, so it covers the capture cycle that follows the last shift.
@@ -789,7 +793,7 @@ Hand-off views
    * - Slice slots
      - ``slice_slots.tsv``
      - Everything but the position and orientation of each of the 1,028
-       scripted registers on the routed block (r09). It is needed only to
+       scripted registers on the routed block (r11). It is needed only to
        check the slice placement.
 
 Figures that rest on the RAMs' typical-only views are estimates: every

@@ -5,7 +5,7 @@ Each row is one run of the flow on the full design. WNS and TNS are setup at
 SS with 5% OCV and 35 ps uncertainty (ideal clocks before the tree), hold is at
 FF, and area is the standard-cell area reported by the flow at that stage.
 Figures that rest on the RAM macros' typical-only views are estimates.
-``signoff.csv`` holds the main figures of r09 (r10 did not sign off) and is written by
+``signoff.csv`` holds the main figures of r11 and is written by
 ``make signoff SIGNOFF_RECORD=--record``; signoff's ``record`` check compares
 later runs with it.
 
@@ -167,3 +167,36 @@ later runs with it.
      - 56,682
      - 6,774 (cells)
 
+   * - r11a
+     - 3d40cd1, a clean clone (flow 4619811)
+     - 4
+     - final database, ECO and GDS; sign-off: SIGNOFF FAIL (rebuilt and record against r10's views and r09's figures, four pending rows with nothing under them)
+     - +20.1 (met)
+     - 0
+     - +17.9 func FF, +17.9 shift FF
+     - 0
+     - 0
+     - 56,465
+     - 6,758 (cells)
+   * - r11
+     - 3d40cd1, a clean clone (flow 027205b)
+     - 4
+     - final database, ECO and GDS; whole ``make signoff`` and ``--record``, SIGNOFF PASS
+     - +18.3 (met)
+     - 0
+     - +17.7 func FF, +17.7 shift FF
+     - 0
+     - 0
+     - 56,536
+     - 6,764 (cells)
+   * - release 1.1
+     - 8f5d4b9, the r11 clone
+     - 4
+     - ``signoff run --release`` on r11, SIGNOFF PASS
+     - +18.3 (met)
+     - 0
+     - +17.7 func FF, +17.7 shift FF
+     - 0
+     - 0
+     - 56,536
+     - 6,764 (cells)

@@ -11,72 +11,65 @@ live in two 64x28 RAMs, the delay lines in two 128x64 register files and
 release 1.1 on, the base layers carry 72 clusters of spare cells and the ID
 version field comes from tie cells, so a later fix can be made in metal alone.
 
-**Status: release 1.0 is signed off; release 1.1 is not.** Release 1.0 is
-commit 2ee8639 (tag `release-1.0`, run r09, `doc/release_1_0.rst`). Main
-holds release 1.1's design: release 1.0's outline and pins, the spares, the
-version field (version 2) and spare BRIDGE bits on tie cells, the metal-only
-ECO stage, the FF view with early arcs, `scan_en` timed in `shift` and the
-gated-clock idle test. Its run r10 was built from a clean clone and gave
-SIGNOFF FAIL on two causes, which stand in `signoff/pending`: five nets that
-the ECO's new setup step left without wires (`parasitics`, `routing`, `lvs`),
-and the clock tree (insertion 370.4 ps against 350, a port register 47.2 ps
-from the mean against 30, clock slew at TT over 60 ps), which a move of late
-port registers in the tree step made worse. Both causes are fixed or reverted
-in main: the setup step now routes the nets it touches, and the port register
-move is reverted, which returns the tree to that of the first r10 database
-(334.5 ps insertion, but a port register 32.5 ps from the mean, still over the
-budget). Main has not been built again since
-(`runs/r10_spares_and_release_1_1.rst`).
-Every other check of sign-off passed on r10, equivalence and DRC included. A
-trial metal-only revision on branch `eco-trial` is recorded in
-`runs/r10_trial_metal_eco.rst`. RTL freeze is at 9f203dc; the changes after
+**Status: release 1.1 is signed off.** Release 1.1 is commit 8f5d4b9 (tag
+`release-1.1`, run r11, `doc/release_1_1.rst`). It keeps release 1.0's outline
+and pins (the LEF is byte-identical) and adds 72 clusters of spare cells, the
+ID version field (version 2) and spare BRIDGE bits on tie cells, the
+metal-only ECO stage `make eco-metal` with its own sign-off configuration, an
+FF view with early arcs, `scan_en` timed in `shift` and the gated-clock idle
+test. A clean clone built with `make signoff` gave SIGNOFF PASS, every own
+check passed, and `signoff run --release` passed on the same build
+(`runs/r11_release_1_1.rst`). Nothing is open: `signoff/pending` is empty.
+Release 1.0 (2ee8639, tag `release-1.0`, `doc/release_1_0.rst`) stays
+buildable. A trial metal-only revision on branch `eco-trial` is recorded in
+`runs/r11_trial_metal_eco.rst`. RTL freeze is at 9f203dc; the changes after
 it are listed in the specification's section RTL freeze.
 
-![placed block of r10: macros blue, slice-placed loop and filter registers red, other flops orange, clock cells green, spare cells magenta, logic grey](runs/layout_place.png)
+![placed block of r11: macros blue, slice-placed loop and filter registers red, other flops orange, clock cells green, spare cells magenta, logic grey](runs/layout_place.png)
 
-The picture is the routed block of r10 drawn from its DEF by
+The picture is the routed block of r11 drawn from its DEF by
 `scripts/placed_png.py` (fill and wires left out); `runs/layout_final.png` is
-the GDS of r10.
+the GDS of r11.
 
 ## Targets and results
 
-Figures are from run r10, the clean clone at c81e9bf, which is not signed off;
-release 1.0's figures (r09) are in `doc/release_1_0.rst`. Figures that rest
-on the RAMs' typical-only timing and power views are estimates.
+Figures are from run r11, the clean clone built at 027205b, which is release
+1.1. Release 1.0's figures (r09) are in `doc/release_1_0.rst`. Figures that
+rest on the RAMs' typical-only timing and power views are estimates.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Bit-exact with the model, both branches, set switch mid-stream | pass | pass, 12 bench runs on RTL, synthesised and final netlists | r10 bench, gatesim |
-| Throughput | 100% | 100% | r10 |
-| Latency without the programmed delay | at most 16 cycles | 12 | r10 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 in control | r10 mutants |
-| Coverage | 90% of lines and branches | 100% of lines, 99.1% of branches | r10 coverage |
-| Placed cells | about 50,000 | 56,682 standard cells with 1,022 spares, 8 macros | r10 |
-| Setup, func | met at SS, TT, FF | +17.9 ps SS, +288.5 ps TT, +398.3 ps FF | r10 |
-| Hold, func | met at SS, TT, FF | +22.9 ps SS, +11.9 ps TT, +3.3 ps FF | r10 |
-| Hold, shift (`scan_en` timed) | met at SS, TT, FF | +22.9 ps SS, +11.9 ps TT, +3.3 ps FF | r10 |
-| Insertion delay, every flop and RAM clock pin | at most 350 ps | **open**: `dsp_clk` 279.9 to 370.4 ps, `apb_clk` 291.3 to 294.3 ps, at SS, extracted | r10 clock report |
-| Skew at the port registers | 30 ps budget | **open**: 47.2 ps from the mean at SS in the clock report; signoff: 52.6 ps | r10 clock report |
-| Clock pin slew at TT | at most 60 ps | **open**: 97.1 ps on 82 pins | r10 clocks |
-| Port budgets | 430 ps in, 490 ps out, 5.0 ns APB and scan | met in both modes | r10 |
-| Die | 1.6:1, wider than tall, at most 18,110 um2 | 169.344 x 105.840 um (17,923 um2), release 1.0's outline and pins | r10 |
-| Utilisation | 53% at the start | 53.1% at the floorplan (53.7% with the spares), 59.9% routed (59.3% without the spares) | r10 |
-| Signal layers | M7 and below, M8 and M9 power | routed on M2 to M7 | r10 |
-| SLVT share | at most 35% of cells | 21.6% of the final netlist | r10 |
-| Static IR drop | at most 2.5% per rail | 1.12% worst rail (estimate) | r10 |
-| DRC, LVS | clean | DRC 0 markers beyond stock; **open**: LVS and routing find the 5 unwired nets | r10 |
-| Scan | 16 chains within 5% | 16 chains of 256 to 257 flops, one lockup latch, spares outside; the shift simulation passes on the final netlist and fails on a copy with one SI tied low | r10 |
-| Slice placement | every scripted register within 1 um of its slot | passes on the routed block | r10 |
-| Spares (specification, Spare cells) | 1.5% to 3% of the placed cells | 1,022 cells (1.8%), every register within 44.0 um of a spare flop and 42.6 um of a spare gate | r10 spare report |
-| Hand-off views against sign-off | not specified | 63 rows within their limits, the FF view against the earliest arrival; LEF pins equal to release 1.0's | r10 view check |
-| Power, sustained workload at TT | not specified | 43.7 mW, of which 28.7 mW in the RAMs (estimate) | r10 |
+| Bit-exact with the model, both branches, set switch mid-stream | pass | pass, 12 bench runs on RTL, synthesised and final netlists | r11 bench, gatesim |
+| Throughput | 100% | 100% | r11 |
+| Latency without the programmed delay | at most 16 cycles | 12 | r11 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 in control | r11 mutants |
+| Coverage | 90% of lines and branches | 100% of lines, 99.1% of branches | r11 coverage |
+| Placed cells | about 50,000 | 56,536 standard cells with 1,022 spares, 8 macros | r11 |
+| Setup, func | met at SS, TT, FF | +18.3 ps SS, +292.0 ps TT, +396.9 ps FF | r11 |
+| Hold, func | met at SS, TT, FF | +36.3 ps SS, +24.7 ps TT, +17.7 ps FF | r11 |
+| Hold, shift (`scan_en` timed) | met at SS, TT, FF | +36.3 ps SS, +24.7 ps TT, +17.7 ps FF | r11 |
+| Insertion delay, every flop and RAM clock pin | at most 350 ps | `dsp_clk` 270.6 to 342.8 ps, `apb_clk` 292.1 to 294.8 ps, at SS, extracted | r11 clock report |
+| Skew at the port registers | 30 ps budget | 21.3 ps from the mean at SS in the clock report; sign-off's port skew check passes at every corner (18.2 ps at SS in `func`) | r11 clock report, clocks |
+| Clock pin slew at TT | at most 60 ps | 43.1 ps | r11 clocks |
+| Port budgets | 430 ps in, 490 ps out, 5.0 ns APB and scan | met in both modes | r11 |
+| Die | 1.6:1, wider than tall, at most 18,110 um2 | 169.344 x 105.840 um (17,923 um2), release 1.0's outline and pins | r11 |
+| Utilisation | 53% at the start | 53.1% at the floorplan (53.7% with the spares), 59.9% routed (59.2% without the spares) | r11 |
+| Signal layers | M7 and below, M8 and M9 power | routed on M2 to M7 | r11 |
+| SLVT share | at most 35% of cells | 21.6% of the final netlist | r11 |
+| Static IR drop | at most 2.5% per rail | 1.12% worst rail (estimate) | r11 |
+| DRC, LVS | clean | 0 markers beyond stock, LVS clean | r11 |
+| Scan | 16 chains within 5% | 16 chains of 256 to 257 flops, one lockup latch, spares outside; the shift simulation passes on the final netlist and fails on a copy with one SI tied low | r11 |
+| Slice placement | every scripted register within 1 um of its slot | passes on the routed block | r11 |
+| Spares (specification, Spare cells) | 1.5% to 3% of the placed cells | 1,022 cells (1.8%), every register within 44.0 um of a spare flop and 42.6 um of a spare gate | r11 spare report |
+| Hand-off views against sign-off | not specified | 63 rows within their limits, the FF view against the earliest arrival; LEF pins equal to release 1.0's | r11 view check |
+| Power, sustained workload at TT | not specified | 43.7 mW, of which 28.7 mW in the RAMs (estimate) | r11 |
 
 The mutants that survive are the same four as in release 1.0: two clock-gate
 enables held high (the delay RAM's lower-half gate and a transport gate),
 which only add clock edges, a redundant reset of a pre-loop valid flag and the
 bridge's wait for a low request after a dsp reset, which both show only with a
 reset shorter than the specified 40 ns. The gated-clock idle test
-(`make check-gated-clocks`) now catches the first two on the RTL, outside the
+(`make check-gated-clocks`) catches the first two on the RTL, outside the
 bench, and runs in CI with both faulty copies. They still count as survivors
 in sign-off, because the bench may not name a signal inside the design.
 
@@ -94,7 +87,7 @@ distance limit (50 um) was set after a first limit of 30 um was missed.
 
 | Folder | Content |
 |---|---|
-| `doc/` | specification (`plan.rst`), interface (`interface.rst`), design review (`design_review.rst`), integration notes (`integration.rst`), release notes of release 1.0 (`release_1_0.rst`) |
+| `doc/` | specification (`plan.rst`), interface (`interface.rst`), design review (`design_review.rst`), integration notes (`integration.rst`), release notes of releases 1.0 and 1.1 (`release_1_0.rst`, `release_1_1.rst`) |
 | `rtl/` | SystemVerilog, one module per file; `macros/` holds the simulation models of the RAMs |
 | `model/` | bit-exact Python reference model and its tests |
 | `tb/` | self-checking top-level bench, and the gated-clock idle test; `tests/cases/` holds the bench's generated case files (`tests/gen_cases.py`) and the failing cases of the project's own checks |
@@ -143,9 +136,11 @@ failing cases.
 | `make signoff` | rebuilds to GDS with the ECO, writes the hand-off views, runs `signoff run` and then the project's own checks: scan shift with its failing case, four-state reset, final layout (slice placement, utilisation, chains), clock report (insertion and port skew), SLVT share, the view check, the spare report and the `scan_en` report at SS and FF |
 
 A whole `make signoff` from a clean checkout takes about 1 h 50 min on 8
-threads (the release clone: about 65 min to the ECO database, then 35 min of
-views, sign-off and own checks), most of it in detailed routing and the
-sign-off run. `signoff run --release` on the result takes about 20 min more.
+threads with nothing else running (release 1.0's clone: about 65 min to the
+ECO database, then 35 min of views, sign-off and own checks), most of it in
+detailed routing and the sign-off run. The r11 clone shared the machine with
+another build and took 1 h 52 min to the ECO database and 50 min for the
+rest. `signoff run --release` on the result takes about 20 min more.
 
 `build/` is where every run writes; make it a link to a cache folder if the
 checkout is small.
