@@ -61,8 +61,9 @@ the buffers beyond their median. This is the third attempt at the budget.
 The first was the tree as built, and the second moved the late registers
 onto the nets above their leaves and was reverted after r10.
 
-At the tree stage of the same placement the estimate of the furthest port
-register fell from 30.3 ps to 24.2 ps, with the same slack. In r11 the step
+On the placed database of the first r10 build, the tree stage's estimate
+of the furthest port register fell from 30.3 ps to 24.2 ps with the split,
+at the same slack (+7.8 ps setup, +24.5 ps hold). In r11 the step
 split three nets, of 16 and 15 buffers:
 
 .. code-block:: text
