@@ -63,8 +63,8 @@ onto the nets above their leaves and was reverted after r10.
 
 On the placed database of the first r10 build, the tree stage's estimate
 of the furthest port register fell from 30.3 ps to 24.2 ps with the split,
-at the same slack (+7.8 ps setup, +24.5 ps hold). In r11 the step
-split three nets, of 16 and 15 buffers:
+with setup unchanged at +7.8 ps and hold at +24.5 ps against +24.3 ps.
+In r11 the step split three nets, of 16 and 15 buffers:
 
 .. code-block:: text
 
