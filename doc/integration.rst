@@ -268,15 +268,19 @@ cells in LVT, RVT and SLVT and the three RAM views, and then:
 .. code-block:: tcl
 
    read_db results/asap7/ibadan_cfr/eco/6_final.odb
+   read_spef results/asap7/ibadan_cfr/eco/6_final.spef
    set ::clock_tree_built 1
    read_sdc constraints/func.sdc
-   read_spef results/asap7/ibadan_cfr/eco/6_final.spef
    foreach pin [all_registers -clock_pins -clock [get_clocks dsp_clk]] {
      set early [get_property $pin arrival_min_rise]
      set late [get_property $pin arrival_max_rise]
      puts "[get_full_name $pin] $early $late"
    }
    puts [mean_clock_arrival dsp_clk]
+
+The SPEF must be read before the SDC, because ``func.sdc`` picks the
+reference pin of its port budgets from the arrivals it sees when it is read.
+Read without parasitics, the port slacks moved by up to 11 ps on r11.
 
 The RAM clock pins (``clk``, ``wclk`` and ``rclk`` of the eight macros) are
 added to the register clock pins, and the port registers are the endpoints
