@@ -280,7 +280,7 @@ cells in LVT, RVT and SLVT and the three RAM views, and then:
 
 The SPEF must be read before the SDC, because ``func.sdc`` picks the
 reference pin of its port budgets from the arrivals it sees when it is read.
-Read without parasitics, the port slacks moved by up to 11 ps on r11.
+Read ahead of the SPEF, it can pick another pin, and the port slacks move.
 
 The RAM clock pins (``clk``, ``wclk`` and ``rclk`` of the eight macros) are
 added to the register clock pins, and the port registers are the endpoints
