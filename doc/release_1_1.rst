@@ -158,8 +158,8 @@ the nearest free spare of its kind and routes the changed nets again. Its
 sign-off configuration, ``signoff/ibadan_cfr_metal.toml``, holds ports,
 placement, base layers, clock tree, pins and outline to the base database.
 A trial change on this base (version 3 and a sticky error flag in BRIDGE[1],
-on a branch that is not released) used six spares and passed every check of
-that configuration. Its record is ``runs/r11_trial_metal_eco.rst``.
+on a branch that is not released) used six spares and gave SIGNOFF PASS
+under that configuration. Its record is ``runs/r11_trial_metal_eco.rst``.
 
 Known weaknesses
 ----------------

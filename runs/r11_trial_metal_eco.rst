@@ -36,17 +36,18 @@ Outcome
 -------
 
 ``signoff run signoff/ibadan_cfr_metal.toml`` on the branch, first without a
-record row for the variant and then with ``--record``:
+record row for the variant, then with ``--record``, and then again with the
+row committed on the branch (41b3a19):
 
 .. code-block:: text
 
    SIGNOFF FAIL ibadan_cfr-metal (not signed off): 28 passed; failed: record; not applicable: lock, antenna, rebuilt, levels, faults
    error run: runs/signoff.csv has no row for ibadan_cfr-metal: run once with --record, and commit it
    SIGNOFF PASS ibadan_cfr-metal: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS ibadan_cfr-metal: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
 
 Every check of the configuration passed, frozen and equivalence with the
-resynthesised RTL of the branch among them. The record row of the variant is
-committed on the branch (41b3a19).
+resynthesised RTL of the branch among them.
 
 .. code-block:: text
 

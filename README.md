@@ -22,7 +22,7 @@ check passed, and `signoff run --release` passed on the same build
 (`runs/r11_release_1_1.rst`). Nothing is open: `signoff/pending` is empty.
 Release 1.0 (2ee8639, tag `release-1.0`, `doc/release_1_0.rst`) keeps its
 commit and notes. A trial metal-only revision of release 1.1 on branch
-`eco-trial` passes every check of its own sign-off configuration
+`eco-trial` gives SIGNOFF PASS under its own sign-off configuration
 (`runs/r11_trial_metal_eco.rst`). RTL freeze is at 9f203dc, and the changes
 after it are listed in the specification's section RTL freeze.
 
