@@ -6,6 +6,7 @@ SIGNOFF_CORES ?= 8
 
 include flow/flow.mk
 include flow/verify.mk
+include flow/base.mk
 
 .PHONY: model-test cases bench mutants ci signoff
 
