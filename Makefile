@@ -7,6 +7,7 @@ SIGNOFF_CORES ?= 8
 include flow/flow.mk
 include flow/verify.mk
 include flow/base.mk
+include flow/metal.mk
 
 .PHONY: model-test cases bench mutants ci signoff
 

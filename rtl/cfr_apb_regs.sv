@@ -7,6 +7,7 @@ module cfr_apb_regs #(
   input  logic        apb_penable,
   input  logic        apb_pwrite,
   input  logic [13:0] apb_paddr,
+  input  logic [31:0] apb_pwdata,
   output logic [31:0] apb_prdata,
   output logic        apb_pready,
   output logic        apb_pslverr,
@@ -17,12 +18,14 @@ module cfr_apb_regs #(
   input  logic        dsp_ready
 );
 
-  localparam logic [3:0] VERSION = 4'd2;
+  localparam logic [3:0] VERSION = 4'd3;
 
   logic        local_access;
   logic [31:0] local_read_data;
   logic [3:0]  version;
-  logic [3:1]  bridge_spare;
+  logic [3:2]  bridge_spare;
+  logic        error_clear;
+  logic        error_seen;
 
   // metal-configurable fields
   // The version and the spare bridge bits are driven by tie cells, not constants, so a later revision can change them in metal alone.
@@ -34,7 +37,7 @@ module cfr_apb_regs #(
     );
   end
 
-  for (genvar bit_index = 1; bit_index < 4; bit_index++) begin : g_bridge_spare
+  for (genvar bit_index = 2; bit_index < 4; bit_index++) begin : g_bridge_spare
     cfr_tie #(
       .VALUE (1'b0)
     ) u_tie (
@@ -44,7 +47,7 @@ module cfr_apb_regs #(
 
   // id and bridge
   assign local_access = apb_paddr[13:3] == '0;
-  assign local_read_data = apb_paddr[2] ? {28'b0, bridge_spare, dsp_ready} : {24'h434652, version, 4'(TAPS)};
+  assign local_read_data = apb_paddr[2] ? {28'b0, bridge_spare, error_seen, dsp_ready} : {24'h434652, version, 4'(TAPS)};
 
   // a transfer starts on psel alone, so one begun in reset only waits
   always_ff @(posedge apb_clk) begin
@@ -70,6 +73,20 @@ module cfr_apb_regs #(
       apb_pslverr     <= !local_access && !dsp_ready;
       apb_prdata      <= (local_access && !apb_pwrite) ? local_read_data : '0;
       forward_request <= !local_access && dsp_ready;
+    end
+  end
+
+  // sticky error flag
+  // A write to BRIDGE never ends with PSLVERR, so no transfer sets and clears the flag at once. The set wins all the same.
+  assign error_clear = apb_pready && apb_penable && apb_pwrite && local_access && apb_paddr[2] && apb_pwdata[1];
+
+  always_ff @(posedge apb_clk) begin
+    if (apb_rst) begin
+      error_seen <= 1'b0;
+    end else if (apb_pready && apb_pslverr) begin
+      error_seen <= 1'b1;
+    end else if (error_clear) begin
+      error_seen <= 1'b0;
     end
   end
 

@@ -166,6 +166,7 @@ module ibadan_cfr #(
     .apb_penable       (apb_penable),
     .apb_pwrite        (apb_pwrite),
     .apb_paddr         (apb_paddr),
+    .apb_pwdata        (apb_pwdata),
     .apb_prdata        (apb_prdata),
     .apb_pready        (apb_pready),
     .apb_pslverr       (apb_pslverr),
