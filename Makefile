@@ -8,8 +8,9 @@ include flow/flow.mk
 include flow/verify.mk
 include flow/base.mk
 include flow/metal.mk
+include flow/refs.mk
 
-.PHONY: model-test cases bench mutants ci signoff
+.PHONY: model-test cases bench bench-base mutants ci signoff
 
 # model and cases
 model-test:
@@ -22,34 +23,52 @@ cases:
 bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/bench
 
+# release 1.1's bench on its own RTL, from the release commit
+bench-base: base-tree
+	cd $(BASE_TREE) && signoff run signoff/ibadan_cfr.toml -j $(SIGNOFF_CORES) --only design,bench --out build/signoff/bench
+
 mutants:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only mutants,coverage --out build/signoff/mutants
 
 # continuous integration
-ci: model-test bench mutants place check-place early check-floorplan check-floorplan-case check-widths check-widths-case xprop scan-shift check-gated-clocks check-gated-clocks-case
-	@echo "ci: 14 passed, 0 failed"
+ci: model-test bench bench-base mutants place check-place early check-floorplan check-floorplan-case check-widths check-widths-case xprop scan-shift check-gated-clocks check-gated-clocks-case check-refs check-refs-case
+	@echo "ci: 17 passed, 0 failed"
 
 # full sign-off
+# Release 1.1's base is built and signed off by its own commit's Makefile and configuration in build/base, at its own record. Release 1.2 is then made on it in metal and signed off here. Once the base is built, make -j2 signoff runs the two side by side.
 # Every check runs even when an earlier one fails. A failing own check whose key stands in signoff/pending counts as open, as signoff counts its own rows.
-OWN_CHECKS = scan_shift:scan-shift-case xprop:xprop final_layout:check-final clock_tree:clock-report slvt_share:slvt-share handoff_views:check-views spares:spare-report scan_en:scan-en-signoff
-SIGNOFF_OUT = build/signoff/ibadan_cfr
 SIGNOFF_RECORD ?=
 
-# The hand-off views are built first, because sign-off holds the committed ones to them.
-signoff: eco
+.PHONY: signoff-base signoff-metal
+signoff: signoff-base signoff-metal
+
+# The base's view check reads release 1.0's LEF from this clone's history.
+signoff-base: base
 	mkdir -p build/signoff
-	$(MAKE) --no-print-directory handoff > build/signoff/handoff.log 2>&1
+	$(BASE_MAKE) signoff HANDOFF_RELEASE_LEF=$(HANDOFF_RELEASE_LEF) 2>&1 | tee build/signoff/base.log | grep -E '^(SIGNOFF|PASS|OPEN|FAIL) '
+
+METAL_SIGNOFF_OUT = build/signoff/ibadan_cfr_metal
+METAL_LOGS = build/signoff/metal
+METAL_OWN_CHECKS = scan_shift:scan-shift-case scan_link:scan-shift-link-case xprop:xprop final_layout:check-final clock_tree:clock-report slvt_share:slvt-share handoff_views:check-views spares:spare-report scan_en:scan-en-signoff
+METAL_OWN_SETTINGS = ECO_RESULTS=$(METAL_RESULTS) SCAN_RESULTS=$(METAL_RESULTS) XPROP_NETLIST=$(METAL_RESULTS)/6_final.v \
+  HANDOFF_DIR=$(CURDIR)/build/handoff_metal HANDOFF_PARASITICS=$(CURDIR)/$(METAL_SIGNOFF_OUT)/parasitics \
+  SIGNOFF_PARASITICS=$(CURDIR)/$(METAL_SIGNOFF_OUT)/parasitics FLOW_BUILD=$(FLOW_BUILD)/metal_checks VERIFY_BUILD=build/verify_metal
+
+# The hand-off views are built first, because sign-off holds the committed ones to them.
+signoff-metal: eco-metal metal-synth
+	mkdir -p $(METAL_LOGS) $(FLOW_BUILD)/metal_checks
+	$(MAKE) --no-print-directory handoff ECO_RESULTS=$(METAL_RESULTS) HANDOFF_DIR=$(CURDIR)/build/handoff_metal > $(METAL_LOGS)/handoff.log 2>&1
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT) | tee build/signoff/run.log || status=1; \
-	for entry in $(OWN_CHECKS); do \
+	signoff run signoff/ibadan_cfr_metal.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(METAL_SIGNOFF_OUT) | tee $(METAL_LOGS)/run.log || status=1; \
+	for entry in $(METAL_OWN_CHECKS); do \
 	  key=$${entry%%:*}; target=$${entry#*:}; \
-	  if $(MAKE) --no-print-directory $$target SCAN_RESULTS=$(ECO_RESULTS) > build/signoff/$$key.log 2>&1; then \
-	    echo "PASS  $$key"; \
-	  elif grep -q "^$$key " signoff/pending; then \
-	    echo "OPEN  $$key  (build/signoff/$$key.log)"; \
+	  if $(MAKE) --no-print-directory $$target $(METAL_OWN_SETTINGS) > $(METAL_LOGS)/$$key.log 2>&1; then \
+	    echo "PASS  metal:$$key"; \
+	  elif grep -q "^metal:$$key " signoff/pending; then \
+	    echo "OPEN  metal:$$key  ($(METAL_LOGS)/$$key.log)"; \
 	  else \
-	    echo "FAIL  $$key  (build/signoff/$$key.log)"; status=1; \
+	    echo "FAIL  metal:$$key  ($(METAL_LOGS)/$$key.log)"; status=1; \
 	  fi; \
-	done | tee build/signoff/own.log; \
-	grep -q '^FAIL' build/signoff/own.log && status=1; \
+	done | tee $(METAL_LOGS)/own.log; \
+	grep -q '^FAIL' $(METAL_LOGS)/own.log && status=1; \
 	exit $$status

@@ -153,8 +153,8 @@ named by their ``+test`` argument.
        beside them. A scripted metal-only ECO stage maps a change onto the
        nearest free spares.
      - run r11 (sign-off of the base with the spares, ``make spare-report``)
-       and the trial metal ECO on branch ``eco-trial`` (record
-       ``runs/r11_trial_metal_eco.rst``)
+       and the trial metal ECO on branch ``eco-trial``, not kept (record
+       ``runs/r11_trial_metal_eco.rst``), superseded by release 1.2 on main
    * - R14
      - The predistorter's hold check at FF uses the fast view's
        clock-to-output, which was the latest arrival with no early derate,

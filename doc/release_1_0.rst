@@ -1,8 +1,9 @@
 Ibadan-CFR release 1.0
 ======================
 
-Release 1.0 of ``ibadan_cfr`` is commit 2ee8639. A clean clone of the
-repository, built with ``make signoff`` on 8 threads, and then
+Release 1.0 of ``ibadan_cfr`` is commit 2ee8639 on main
+(2ee86395754ce4df02932137dc4103eb1cd078df). A clean clone of the repository,
+built with ``make signoff`` on 8 threads, and then
 ``signoff run signoff/ibadan_cfr.toml --release`` gave:
 
 .. code-block:: text

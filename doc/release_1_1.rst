@@ -1,12 +1,13 @@
 Ibadan-CFR release 1.1
 ======================
 
-Release 1.1 of ``ibadan_cfr`` is commit 8f5d4b9. It drops in where release
-1.0 stood: the die is 169.344 x 105.840 um and the LEF is byte-identical to
-release 1.0's. The base layers carry 72 clusters of spare cells and the ID
-register reads version 2 from tie cells, so that a later fix can be made in
-metal alone with ``make eco-metal``. A clean clone of the repository, built
-with ``make signoff`` on 8 threads, and then
+Release 1.1 of ``ibadan_cfr`` is commit 8f5d4b9 on main
+(8f5d4b9c9291a9ae85aa9aa0549f54d4c08dca66). It drops in where release 1.0
+(2ee8639) stood: the die is 169.344 x 105.840 um and the LEF is
+byte-identical to release 1.0's. The base layers carry 72 clusters of spare
+cells and the ID register reads version 2 from tie cells, so that a later fix
+can be made in metal alone with ``make eco-metal``. A clean clone of the
+repository, built with ``make signoff`` on 8 threads, and then
 ``signoff run signoff/ibadan_cfr.toml --release`` gave:
 
 .. code-block:: text
@@ -158,8 +159,10 @@ the nearest free spare of its kind and routes the changed nets again. Its
 sign-off configuration, ``signoff/ibadan_cfr_metal.toml``, holds ports,
 placement, base layers, clock tree, pins and outline to the base database.
 A trial change on this base (version 3 and a sticky error flag in BRIDGE[1],
-on a branch that is not released) used six spares and gave SIGNOFF PASS
+on a scratch branch that was not kept) used six spares and gave SIGNOFF PASS
 under that configuration. Its record is ``runs/r11_trial_metal_eco.rst``.
+Release 1.2 makes the same two changes on main, with the flag also cleared
+by writing 1, and supersedes the trial.
 
 Known weaknesses
 ----------------

@@ -5,7 +5,7 @@ BASE_TREE = $(CURDIR)/build/base
 BASE_RESULTS = $(BASE_TREE)/build/flow/results/asap7/ibadan_cfr/eco
 
 # The release tree's make gets none of this make's variables, so a setting given here cannot change the base.
-BASE_MAKE = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -C $(BASE_TREE)
+BASE_MAKE = env -u MAKEFLAGS -u MFLAGS GIT_DIR=$(CURDIR)/.git $(MAKE) --no-print-directory -C $(BASE_TREE)
 
 .PHONY: base-tree base
 base-tree:

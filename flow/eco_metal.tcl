@@ -11,14 +11,18 @@ set ::spare_masters {
 }
 
 # the change
-# A change file declares its new cells by kind and then wires them with three commands:
+# A change file declares its new cells by kind and then wires them with these commands:
 #   spare NAME KIND             a new gate or flop, taken from the free spares
 #   connect NAME PIN SOURCE     an input of a new cell
 #   drive PIN SOURCE            the net on an existing output pin gets SOURCE as its driver instead
+#   feed PIN SOURCE             an existing input pin moves to SOURCE, after every connect
+#   scan NAME before INSTANCE   the new flop NAME stands ahead of INSTANCE in its scan chain
 # SOURCE is {pin INSTANCE/PIN} (the net on that pin), {net NAME} or {cell NAME PIN} (an output of a new cell).
 set ::eco_cells {}
 set ::eco_inputs {}
 set ::eco_drives {}
+set ::eco_feeds {}
+set ::eco_scan {}
 
 proc spare {name kind} {
   if {![dict exists $::spare_masters $kind]} {
@@ -36,6 +40,17 @@ proc connect {name pin source} {
 
 proc drive {pin source} {
   lappend ::eco_drives [list $pin $source]
+}
+
+proc feed {pin source} {
+  lappend ::eco_feeds [list $pin $source]
+}
+
+proc scan {name before instance} {
+  if {![dict exists $::eco_cells $name] || [dict get $::eco_cells $name] ne "flop" || $before ne "before"} {
+    utl::error FLW 950 "scan $name $before $instance: give a new flop and 'before INSTANCE'"
+  }
+  lappend ::eco_scan [list $name $instance]
 }
 
 source $::env(ECO_CHANGE)
@@ -128,6 +143,12 @@ dict for {name kind} $::eco_cells {
       }
     }
   }
+  foreach feed $::eco_feeds {
+    lassign $feed pin source
+    if {[lindex $source 0] eq "cell" && [lindex $source 1] eq $name} {
+      lappend points [centre [[existing_iterm $pin] getInst]]
+    }
+  }
   if {$points eq {}} {
     utl::error FLW 946 "$name connects to nothing placed"
   }
@@ -208,8 +229,8 @@ foreach inst [dict values $::eco_mapped] {
   lappend held $inst [$inst isDoNotTouch]
   $inst setDoNotTouch 0
 }
-foreach drive $::eco_drives {
-  set inst [[existing_iterm [lindex $drive 0]] getInst]
+foreach change [concat $::eco_drives $::eco_feeds] {
+  set inst [[existing_iterm [lindex $change 0]] getInst]
   lappend held $inst [$inst isDoNotTouch]
   $inst setDoNotTouch 0
 }
@@ -239,8 +260,67 @@ foreach input $::eco_inputs {
   $iterm connect [source_net $source]
 }
 
+foreach feed $::eco_feeds {
+  lassign $feed pin source
+  set iterm [existing_iterm $pin]
+  if {![$iterm isInputSignal]} {
+    utl::error FLW 951 "feed $pin: not an input"
+  }
+  set old [$iterm getNet]
+  touch $old
+  $iterm disconnect
+  $iterm connect [source_net $source]
+  puts "eco: $pin moves from [$old getName] to [[$iterm getNet] getName]"
+}
+
 foreach {inst mark} $held {
   $inst setDoNotTouch $mark
+}
+
+# scan chains
+# The new flop takes the place of INSTANCE in the chain, which moves one position on. Its QN inverts like an SDFH's, so every later element gains an inversion.
+if {$::eco_scan ne {}} {
+  set stream [open $::env(RESULTS_DIR)/chains.tsv]
+  set rows [split [string trimright [read $stream] \n] \n]
+  close $stream
+  foreach entry $::eco_scan {
+    lassign $entry name instance
+    set flop [dict get $::eco_mapped $name]
+    set index [lsearch -exact -index 2 [lmap row $rows {split $row \t}] $instance]
+    if {$index < 1} {
+      utl::error FLW 952 "scan $name: $instance is in no chain"
+    }
+    lassign [split [lindex $rows $index] \t] chain position - - clock inversions
+    set updated {}
+    foreach row $rows {
+      set fields [split $row \t]
+      if {[lindex $fields 0] eq $chain && [string is integer [lindex $fields 1]] && [lindex $fields 1] >= $position} {
+        lset fields 1 [expr {[lindex $fields 1] + 1}]
+        lset fields 5 [expr {[lindex $fields 5] + 1}]
+      }
+      lappend updated [join $fields \t]
+    }
+    set rows [linsert $updated $index [join [list $chain $position [$flop getName] [[$flop getMaster] getName] $clock $inversions] \t]]
+    puts "eco: [$flop getName] enters chain $chain at position $position, ahead of $instance"
+
+    set stream [open $::env(RESULTS_DIR)/chains_summary.tsv]
+    set summary [split [string trimright [read $stream] \n] \n]
+    close $stream
+    set summary [lmap row $summary {
+      set fields [split $row \t]
+      if {[lindex $fields 0] eq $chain} {
+        lset fields 1 [expr {[lindex $fields 1] + 1}]
+        lset fields 3 [expr {[lindex $fields 3] + 1}]
+      }
+      join $fields \t
+    }]
+    set stream [open $::env(RESULTS_DIR)/chains_summary.tsv w]
+    puts $stream [join $summary \n]
+    close $stream
+  }
+  set stream [open $::env(RESULTS_DIR)/chains.tsv w]
+  puts $stream [join $rows \n]
+  close $stream
 }
 
 dict for {name inst} $::eco_mapped {

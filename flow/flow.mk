@@ -152,9 +152,11 @@ scan-en-report-case:
 	@echo "the scan_en report fails with scan_en 9.8 ns late, as it must"
 
 # both corners on sign-off's parasitics, after a sign-off run
+SIGNOFF_PARASITICS ?= $(CURDIR)/build/signoff/ibadan_cfr/parasitics
+
 scan-en-signoff:
-	$(MAKE) --no-print-directory scan-en-report SCAN_EN_CORNER=ss SCAN_EN_SPEF=$(CURDIR)/build/signoff/ibadan_cfr/parasitics/SS.spef
-	$(MAKE) --no-print-directory scan-en-report SCAN_EN_CORNER=ff SCAN_EN_SPEF=$(CURDIR)/build/signoff/ibadan_cfr/parasitics/FF.spef
+	$(MAKE) --no-print-directory scan-en-report SCAN_EN_CORNER=ss SCAN_EN_SPEF=$(SIGNOFF_PARASITICS)/SS.spef
+	$(MAKE) --no-print-directory scan-en-report SCAN_EN_CORNER=ff SCAN_EN_SPEF=$(SIGNOFF_PARASITICS)/FF.spef
 
 .PHONY: scan-en-report scan-en-report-case scan-en-signoff
 

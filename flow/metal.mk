@@ -1,23 +1,27 @@
-# metal-only ECO on the routed block
-# METAL_CHANGE names a change file (see flow/eco_metal.tcl). The base is never rebuilt here, and the variant's views come from the same report and GDS steps as the hold ECO's. The changed RTL is synthesised on its own in METAL_SYNTH for sign-off's equivalence check.
-METAL_CHANGE ?=
+# metal-only revision on the release 1.1 base
+# The change file is applied to the base that make base built from the release commit, and only once that base's GDS equals the release's layer digest. The revision's views come from the same report and GDS steps as the hold ECO's. The changed RTL is synthesised on its own in METAL_SYNTH for sign-off's equivalence check.
+METAL_CHANGE ?= eco/release_1_2/change.tcl
+METAL_BASE ?= $(BASE_RESULTS)
 METAL_RESULTS = $(FLOW_BUILD)/results/asap7/ibadan_cfr/metal
 METAL_SYNTH = $(CURDIR)/build/metal_synth
+METAL_DIGEST_PASS = $(FLOW_BUILD)/digest/base.pass
 
 .PHONY: eco-metal metal-synth
 eco-metal: $(METAL_RESULTS)/6_final.gds
 
-$(METAL_RESULTS)/6_final.gds: flow/eco_metal.tcl $(METAL_CHANGE)
-	@test -n "$(METAL_CHANGE)" || { echo "eco-metal: METAL_CHANGE names no change file"; exit 1; }
-	@test -f $(ECO_RESULTS)/6_final.odb || { echo "eco-metal: no routed base at $(ECO_RESULTS)/6_final.odb (make eco)"; exit 1; }
+$(METAL_DIGEST_PASS): $(METAL_BASE)/6_final.gds $(BASE_DIGEST) scripts/layer_digest.py
+	mkdir -p $(@D)
+	$(LAYER_DIGEST) -rd gds=$(METAL_BASE)/6_final.gds -rd expect=$(BASE_DIGEST) > $(@D)/base.log
+	grep -q '^PASS digest' $(@D)/base.log || { cat $(@D)/base.log; exit 1; }
+	tail -1 $(@D)/base.log | tee $@
+
+$(METAL_RESULTS)/6_final.gds: flow/eco_metal.tcl $(METAL_CHANGE) $(METAL_DIGEST_PASS)
 	mkdir -p $(METAL_RESULTS)
-	cp $(ECO_RESULTS)/6_1_fill.sdc $(METAL_RESULTS)/6_1_fill.sdc
-	cp $(ECO_RESULTS)/chains.tsv $(ECO_RESULTS)/chains_summary.tsv $(ECO_RESULTS)/slice_slots.tsv $(ECO_RESULTS)/spares.tsv $(METAL_RESULTS)/
-	ECO_ODB=$(ECO_RESULTS)/6_final.odb ECO_CHANGE=$(abspath $(METAL_CHANGE)) \
+	cp $(METAL_BASE)/6_1_fill.sdc $(METAL_RESULTS)/6_1_fill.sdc
+	cp $(METAL_BASE)/chains.tsv $(METAL_BASE)/chains_summary.tsv $(METAL_BASE)/slice_slots.tsv $(METAL_BASE)/spares.tsv $(METAL_RESULTS)/
+	ECO_ODB=$(METAL_BASE)/6_final.odb ECO_CHANGE=$(abspath $(METAL_CHANGE)) \
 	  $(ORFS) FLOW_VARIANT=metal RUN_SCRIPT=$(CURDIR)/flow/eco_metal.tcl RUN_LOG_NAME_STEM=6_0_eco_metal run
 	$(ORFS) FLOW_VARIANT=metal do-6_report do-gds
-	$(MAKE) --no-print-directory handoff ECO_RESULTS=$(METAL_RESULTS) HANDOFF_DIR=$(CURDIR)/build/handoff_metal
 
 metal-synth:
 	$(MAKE) --no-print-directory synth FLOW_BUILD=$(METAL_SYNTH)
-

@@ -7,7 +7,8 @@ FF, and area is the standard-cell area reported by the flow at that stage.
 Figures that rest on the RAM macros' typical-only views are estimates.
 ``signoff.csv`` holds the main figures of r11 and is written by
 ``make signoff SIGNOFF_RECORD=--record``; signoff's ``record`` check compares
-later runs with it.
+later runs with it. A release is named by its commit on main, since the
+repository keeps no tags: release 1.0 is 2ee8639 and release 1.1 is 8f5d4b9.
 
 .. list-table::
    :header-rows: 1

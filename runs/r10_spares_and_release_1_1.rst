@@ -1,12 +1,13 @@
 r10: spare cells, metal-configurable fields and release 1.1
 ============================================================
 
-Run r10 is the base of release 1.1. It keeps release 1.0's outline and pins
-and adds what a later fix in metal alone needs (review finding R13), with the
-hand-off and test findings R14 to R16. The block was built twice. The first
-database, in the working checkout, failed sign-off in ways that the rebuild
-then fixed. The second was built from a clean clone with ``make signoff`` and
-is the one signed off.
+Run r10 is the base of release 1.1, which was signed off after the rebuild
+of run r11 as commit 8f5d4b9 on main. It keeps the outline and pins of
+release 1.0 (2ee8639) and adds what a later fix in metal alone needs (review
+finding R13), with the hand-off and test findings R14 to R16. The block was
+built twice. The first database, in the working checkout, failed sign-off in
+ways that the rebuild then fixed. The second was built from a clean clone
+with ``make signoff`` and is the one signed off.
 
 Changes against r09
 -------------------

@@ -2,12 +2,12 @@ r10 trial: a metal-only revision from spares
 =============================================
 
 The trial makes a revision of the r10 base in metal alone, on the scratch
-branch ``eco-trial``, which is not released. It raises the version field to 3
-and adds one function, a sticky ERROR bit in BRIDGE[1] that is set when an
-APB transfer ends with PSLVERR and cleared only by the APB reset. The RTL,
-specification, model and bench changed to match on the branch (commit
-1d1c954), where the bench passes on the new RTL. Its new directed check fails
-on release 1.1's RTL:
+branch ``eco-trial``, which was not released and was not kept. It raises the
+version field to 3 and adds one function, a sticky ERROR bit in BRIDGE[1]
+that is set when an APB transfer ends with PSLVERR and cleared only by the
+APB reset. The RTL, specification, model and bench changed to match on the
+branch (commit 1d1c954, not kept), where the bench passes on the new RTL. Its
+new directed check fails on release 1.1's RTL:
 
 .. code-block:: text
 
@@ -16,7 +16,7 @@ on release 1.1's RTL:
 The change
 ----------
 
-The netlist edits are in ``eco/version3/change.tcl`` on the branch, in the
+The netlist edits were in ``eco/version3/change.tcl`` on the branch, in the
 form that ``flow/eco_metal.tcl`` reads. The flag's next state is
 ``!apb_rst & (error_seen | pready & pslverr)``, built from the registers' QN
 outputs as NOR2(apb_rst, INV(OAI21(!pready, !pslverr, !error_seen))), with a
@@ -96,3 +96,13 @@ The first attempt, on the first r10 base, mapped the same cells and routed,
 but could not be judged: that base wrote tie nets under the tie cells' own
 names, and sign-off's netlist reader refused it (``Cannot add cell
 `\spare_0_high'``) in the frozen check too.
+
+Branch not kept
+---------------
+
+The branch ``eco-trial`` was not kept, so its commits and its change file
+cannot be found in the repository, and the trial cannot be repeated from this
+record. Release 1.2, a metal-only revision of release 1.1 (8f5d4b9) made on
+main, carries the same two changes, with the flag also cleared by writing 1
+to BRIDGE[1]. Its change is ``eco/release_1_2/change.tcl`` and its record is
+``runs/r12_release_1_2.rst``. It supersedes this trial.

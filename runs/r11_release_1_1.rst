@@ -1,9 +1,10 @@
 r11: the rebuilt release 1.1
 ============================
 
-Run r11 is the base of release 1.1. It is r10 with the two fixes that r10's
-sign-off called for (the setup step's routing and the tree), built twice from
-clean clones with ``make signoff``. The second build signs off.
+Run r11 is the base of release 1.1, which is commit 8f5d4b9 on main. It is
+r10 with the two fixes that r10's sign-off called for (the setup step's
+routing and the tree), built twice from clean clones with ``make signoff``.
+The second build signs off.
 
 Builds
 ------

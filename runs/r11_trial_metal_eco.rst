@@ -1,19 +1,19 @@
 r11 trial: a metal-only revision of release 1.1
 ===============================================
 
-The trial makes a revision of the r11 base, release 1.1, in metal alone. It
-lives on the scratch branch ``eco-trial``, which is not released, and repeats
-the r10 trial (``runs/r10_trial_metal_eco.rst``) on the rebuilt base. The
-change raises the version field to 3 and adds a sticky ERROR bit in
+The trial makes a revision of the r11 base, release 1.1 (8f5d4b9), in metal
+alone. It lived on the scratch branch ``eco-trial``, which was not kept, and
+repeats the r10 trial (``runs/r10_trial_metal_eco.rst``) on the rebuilt base.
+The change raises the version field to 3 and adds a sticky ERROR bit in
 BRIDGE[1], set when an APB transfer ends with PSLVERR and cleared only by the
 APB reset. The RTL, specification, model and bench changed to match on the
-branch (commit 1d1c954). The bench's new directed check fails on release
-1.1's RTL and passes on the branch's.
+branch (commit 1d1c954, not kept). The bench's new directed check fails on
+release 1.1's RTL and passes on the branch's.
 
 The change
 ----------
 
-The netlist edits are in ``eco/version3/change.tcl`` on the branch. ``make
+The netlist edits were in ``eco/version3/change.tcl`` on the branch. ``make
 eco-metal METAL_CHANGE=eco/version3/change.tcl`` on a copy of the r11 ECO
 database mapped them onto the nearest free spares. The placement before the
 tree is that of r10, so the mapping is the same:
@@ -37,7 +37,7 @@ Outcome
 
 ``signoff run signoff/ibadan_cfr_metal.toml`` on the branch, first without a
 record row for the variant, then with ``--record``, and then again with the
-row committed on the branch (41b3a19):
+row committed on the branch (41b3a19, not kept):
 
 .. code-block:: text
 
@@ -91,3 +91,14 @@ the r10 base had left open.
 The lock was not compared in the branch's work tree, which has no lock
 folder beside it. The trial's views are built in
 ``build/handoff_metal`` and are not committed.
+
+Branch not kept
+---------------
+
+The branch ``eco-trial`` was not kept, so its commits, its change file and
+the variant's record row cannot be found in the repository, and the trial
+cannot be repeated from this record. Release 1.2, a metal-only revision of
+release 1.1 made on main, carries the same two changes, with the flag also
+cleared by writing 1 to BRIDGE[1]. Its change is
+``eco/release_1_2/change.tcl`` and its record is ``runs/r12_release_1_2.rst``.
+It supersedes this trial.

@@ -1,7 +1,8 @@
 Release 1.0: a clean clone, make signoff and signoff run --release
 ==================================================================
 
-A clone of the repository in a folder of its own, with an empty build
+Release 1.0 is commit 2ee86395754ce4df02932137dc4103eb1cd078df (2ee8639) on
+main. A clone of the repository in a folder of its own, with an empty build
 folder, ran ``make eco`` from synthesis on 8 threads (clone at 31ec8a2). Its
 first ECO stopped at its last step on ODB-0369, because ``flow/eco_hold.tcl``
 connected a supply pin of a dont-touch cell. The fix (7bb91a7) was pulled and

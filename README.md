@@ -11,8 +11,8 @@ live in two 64x28 RAMs, the delay lines in two 128x64 register files and
 release 1.1 on, the base layers carry 72 clusters of spare cells and the ID
 version field comes from tie cells, so a later fix can be made in metal alone.
 
-**Status: release 1.1 is signed off.** Release 1.1 is commit 8f5d4b9 (tag
-`release-1.1`, run r11, `doc/release_1_1.rst`). It keeps release 1.0's outline
+**Status: release 1.1 is signed off.** Release 1.1 is commit 8f5d4b9 on main
+(run r11, `doc/release_1_1.rst`). It keeps release 1.0's outline
 and pins (the LEF is byte-identical) and adds 72 clusters of spare cells, the
 ID version field (version 2) and spare BRIDGE bits on tie cells, the
 metal-only ECO stage `make eco-metal` with its own sign-off configuration, an
@@ -20,11 +20,14 @@ FF view with early arcs, `scan_en` timed in `shift` and the gated-clock idle
 test. A clean clone built with `make signoff` gave SIGNOFF PASS, every own
 check passed, and `signoff run --release` passed on the same build
 (`runs/r11_release_1_1.rst`). Nothing is open: `signoff/pending` is empty.
-Release 1.0 (2ee8639, tag `release-1.0`, `doc/release_1_0.rst`) keeps its
-commit and notes. A trial metal-only revision of release 1.1 on branch
-`eco-trial` gives SIGNOFF PASS under its own sign-off configuration
-(`runs/r11_trial_metal_eco.rst`). RTL freeze is at 9f203dc, and the changes
-after it are listed in the specification's section RTL freeze.
+Release 1.0 is commit 2ee8639 on main (`doc/release_1_0.rst`) and keeps its
+notes. The repository keeps no tags, so a release is named by its commit. A
+trial metal-only revision of release 1.1 gave SIGNOFF PASS under its own
+sign-off configuration (`runs/r11_trial_metal_eco.rst`) on a scratch branch
+that was not kept. Release 1.2, a metal-only revision of release 1.1 made on
+main (`eco/release_1_2/change.tcl`), supersedes the trial. RTL freeze is at
+9f203dc, and the changes after it are listed in the specification's section
+RTL freeze.
 
 ![placed block of r11: macros blue, slice-placed loop and filter registers red, other flops orange, clock cells green, spare cells magenta, logic grey](runs/layout_place.png)
 
