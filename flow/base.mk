@@ -1,5 +1,5 @@
 # release 1.1 base
-# The metal revision must sit on the masks of release 1.1, so that base is built from the release commit's own files, which a full clone of main holds. A shallow clone lacks them, and the build stops.
+# The metal revision must sit on the masks of release 1.1, so that base is built from the release commit's own files, which a full clone of main holds. A shallow clone is deepened from its origin first, and the build stops if the commit is still missing.
 BASE_COMMIT = 8f5d4b9c9291a9ae85aa9aa0549f54d4c08dca66
 BASE_TREE = $(CURDIR)/build/base
 BASE_RESULTS = $(BASE_TREE)/build/flow/results/asap7/ibadan_cfr/eco
@@ -9,6 +9,7 @@ BASE_MAKE = env -u MAKEFLAGS -u MFLAGS GIT_DIR=$(CURDIR)/.git $(MAKE) --no-print
 
 .PHONY: base-tree base
 base-tree:
+	@git cat-file -e $(BASE_COMMIT)^{commit} 2>/dev/null || [ "$$(git rev-parse --is-shallow-repository)" != true ] || git fetch --quiet --unshallow || true
 	@git cat-file -e $(BASE_COMMIT)^{commit} 2>/dev/null || { echo "base-tree: commit $(BASE_COMMIT) of release 1.1 is not in this clone's history"; exit 1; }
 	@if [ "$$(cat $(BASE_TREE)/.base_commit 2>/dev/null)" != "$(BASE_COMMIT)" ]; then \
 	  rm -rf $(BASE_TREE) && mkdir -p $(BASE_TREE) && \

@@ -133,6 +133,14 @@ clock-report-case:
 	grep -q 'FAIL dsp_clk: insertion' $(FLOW_BUILD)/clock_report_case.log
 	@echo "the clock report fails at a 200 ps insertion limit, as it must"
 
+# On a metal revision with a spare flop on apb_clk, the same limit must fail on that flop by name.
+clock-report-spare-case:
+	! LATENCY_LIMIT_PS=200 $(CLOCK_REPORT) > $(FLOW_BUILD)/clock_report_spare_case.log
+	grep -q 'FAIL apb_clk: spare flop spare_[0-9]*_flop/CLK insertion' $(FLOW_BUILD)/clock_report_spare_case.log
+	@echo "the clock report fails on the spare flop at a 200 ps insertion limit, as it must"
+
+.PHONY: clock-report-spare-case
+
 # scan_en in shift
 # SCAN_EN_SPEF may name sign-off's parasitics in place of the flow's.
 SCAN_EN_CORNER ?= ss
@@ -170,7 +178,10 @@ slvt-share-case:
 	@echo "the SLVT count fails at a 1% limit, as it must"
 
 # spare cells
-SPARE_REPORT = SPARE_ODB=$(ECO_RESULTS)/6_final.odb SPARE_LIST=$(ECO_RESULTS)/spares.tsv openroad -no_splash -exit scripts/spare_report.tcl
+# On a metal revision the change's map beside the database names the spares it took.
+SPARE_ODB = $(ECO_RESULTS)/6_final.odb
+SPARE_MAP ?= $(wildcard $(ECO_RESULTS)/eco_map.tsv)
+SPARE_REPORT = SPARE_ODB=$(SPARE_ODB) SPARE_LIST=$(ECO_RESULTS)/spares.tsv SPARE_MAP=$(SPARE_MAP) openroad -no_splash -exit scripts/spare_report.tcl
 
 spare-report:
 	$(SPARE_REPORT) | tee $(FLOW_BUILD)/spare_report.log
@@ -181,7 +192,28 @@ spare-report-case:
 	grep -q 'FAIL spares: a register is' $(FLOW_BUILD)/spare_report_case.log
 	@echo "the spare report fails at a 2 um distance limit, as it must"
 
-.PHONY: spare-report spare-report-case
+# The case disconnects one input of a spare that no change has taken, in a copy of the database, so the report must fail and name it.
+SPARE_UNTIED = spare_0_nand2_1
+SPARE_UNTIED_PIN = B
+
+define SPARE_UNTIE_TCL
+read_db $(ECO_RESULTS)/6_final.odb
+set inst [[ord::get_db_block] findInst $(SPARE_UNTIED)]
+$$inst setDoNotTouch 0
+[$$inst findITerm $(SPARE_UNTIED_PIN)] disconnect
+$$inst setDoNotTouch 1
+write_db $(FLOW_BUILD)/spare_untied.odb
+endef
+
+spare-report-untied-case: SPARE_ODB = $(FLOW_BUILD)/spare_untied.odb
+spare-report-untied-case:
+	$(file >$(FLOW_BUILD)/spare_untie.tcl,$(SPARE_UNTIE_TCL))
+	openroad -no_splash -exit $(FLOW_BUILD)/spare_untie.tcl > $(FLOW_BUILD)/spare_untie.log
+	! $(SPARE_REPORT) > $(FLOW_BUILD)/spare_report_untied.log
+	grep -q 'FAIL spares: $(SPARE_UNTIED)/$(SPARE_UNTIED_PIN) is not tied' $(FLOW_BUILD)/spare_report_untied.log
+	@echo "the spare report fails with $(SPARE_UNTIED)/$(SPARE_UNTIED_PIN) untied, as it must"
+
+.PHONY: spare-report spare-report-case spare-report-untied-case
 
 # layout picture
 layout-png:

@@ -15,7 +15,7 @@ $(VERIFY_BUILD)/cells/asap7_%.v:
 	  -e '/ifnone/d' > $@.part
 	mv $@.part $@
 
-.PHONY: xprop xprop-rtl scan-shift scan-shift-case
+.PHONY: xprop xprop-rtl scan-shift scan-shift-case scan-shift-link-case scan-shift-reset-case
 
 # reset with unknown registers
 XPROP_NETLIST ?= $(FLOW_RESULTS)/1_2_yosys.v
@@ -40,23 +40,49 @@ SCAN_RESULTS ?= $(FLOW_RESULTS)
 SCAN_NETLIST ?= $(or $(wildcard $(SCAN_RESULTS)/6_final.v),$(firstword $(shell ls -t $(SCAN_RESULTS)/3_[345]_*.odb $(SCAN_RESULTS)/3_place.odb $(SCAN_RESULTS)/[45]_*.odb 2>/dev/null)))
 SCAN_CHAINS ?= $(wildcard $(SCAN_RESULTS)/chains.tsv)
 SCAN_VERILOG = $(if $(filter %.odb,$(SCAN_NETLIST)),$(VERIFY_BUILD)/scan_netlist.v,$(SCAN_NETLIST))
+SCAN_ASYNC = $(VERIFY_BUILD)/scan_async.sv
+SCAN_MODELS = $(SCAN_ASYNC) $(CELL_MODELS) $(MACRO_MODELS)
 
 scan-shift: $(CELL_MODELS)
 	@test -f "$(SCAN_NETLIST)" || { echo "SCAN FAIL: no stitched netlist under $(SCAN_RESULTS)"; exit 1; }
 	@echo "scan-shift: $(SCAN_NETLIST)"
 	$(if $(filter %.odb,$(SCAN_NETLIST)),SCAN_ODB=$(SCAN_NETLIST) SCAN_VERILOG=$(SCAN_VERILOG) openroad -no_splash -exit scripts/scan_shift/write_netlist.tcl)
-	$(PYTHON) scripts/scan_shift/trace_chains.py $(SCAN_VERILOG) --out $(VERIFY_BUILD)/scan_chains.txt $(if $(SCAN_CHAINS),--expect $(SCAN_CHAINS))
-	$(IVERILOG) -s scan_shift_tb -o $(VERIFY_BUILD)/scan_shift.vvp scripts/scan_shift/scan_shift_tb.sv $(SCAN_VERILOG) $(CELL_MODELS) $(MACRO_MODELS)
+	$(PYTHON) scripts/scan_shift/trace_chains.py $(SCAN_VERILOG) --out $(VERIFY_BUILD)/scan_chains.txt --async-pins $(SCAN_ASYNC) $(if $(SCAN_CHAINS),--expect $(SCAN_CHAINS))
+	$(IVERILOG) -s scan_shift_tb -o $(VERIFY_BUILD)/scan_shift.vvp scripts/scan_shift/scan_shift_tb.sv $(SCAN_VERILOG) $(SCAN_MODELS)
 	vvp -n $(VERIFY_BUILD)/scan_shift.vvp +chains=$(VERIFY_BUILD)/scan_chains.txt | tee $(VERIFY_BUILD)/scan_shift.log
 	grep -q '^SCAN PASS' $(VERIFY_BUILD)/scan_shift.log
 
 # The case ties the SI pin of one flop in chain 3 to 0 in a copy of the netlist. Run with the lengths traced from the good netlist, the shift simulation must fail on chain 3.
 scan-shift-case: scan-shift
 	$(PYTHON) scripts/scan_shift/break_chain.py $(SCAN_VERILOG) --chains $(SCAN_CHAINS) --chain 3 --out $(VERIFY_BUILD)/scan_broken.v
-	$(IVERILOG) -s scan_shift_tb -o $(VERIFY_BUILD)/scan_broken.vvp scripts/scan_shift/scan_shift_tb.sv $(VERIFY_BUILD)/scan_broken.v $(CELL_MODELS) $(MACRO_MODELS)
+	$(IVERILOG) -s scan_shift_tb -o $(VERIFY_BUILD)/scan_broken.vvp scripts/scan_shift/scan_shift_tb.sv $(VERIFY_BUILD)/scan_broken.v $(SCAN_MODELS)
 	! vvp -n $(VERIFY_BUILD)/scan_broken.vvp +chains=$(VERIFY_BUILD)/scan_chains.txt > $(VERIFY_BUILD)/scan_broken.log
 	grep -q '^SCAN FAIL: chain 3,' $(VERIFY_BUILD)/scan_broken.log
 	@echo "the shift simulation fails on a chain with one SI tied low, as it must"
+
+# A metal revision can put a spare flop on a chain behind an AO22 scan multiplexer. The case feeds the element after that flop from the net ahead of the multiplexer, so the flop drops out of its chain, and both the trace and the shift simulation must fail on that chain. A netlist with no such flop cannot run the case, which then fails.
+SCAN_LINK_CHAIN = $(if $(SCAN_CHAINS),$(shell awk -F'\t' '$$4 ~ /^DFF/ { print $$1; exit }' $(SCAN_CHAINS)))
+
+scan-shift-link-case: scan-shift
+	@test -n "$(SCAN_LINK_CHAIN)" || { echo "SCAN FAIL: no non-scan flop on a chain in $(or $(SCAN_CHAINS),a missing chains.tsv)"; exit 1; }
+	$(PYTHON) scripts/scan_shift/break_chain.py $(SCAN_VERILOG) --chains $(SCAN_CHAINS) --chain $(SCAN_LINK_CHAIN) --bypass --out $(VERIFY_BUILD)/scan_bypass.v
+	! $(PYTHON) scripts/scan_shift/trace_chains.py $(VERIFY_BUILD)/scan_bypass.v --out $(VERIFY_BUILD)/scan_bypass_chains.txt --expect $(SCAN_CHAINS) > $(VERIFY_BUILD)/scan_bypass_trace.log
+	grep -q '^TRACE FAIL: chain $(SCAN_LINK_CHAIN):' $(VERIFY_BUILD)/scan_bypass_trace.log
+	$(IVERILOG) -s scan_shift_tb -o $(VERIFY_BUILD)/scan_bypass.vvp scripts/scan_shift/scan_shift_tb.sv $(VERIFY_BUILD)/scan_bypass.v $(SCAN_MODELS)
+	! vvp -n $(VERIFY_BUILD)/scan_bypass.vvp +chains=$(VERIFY_BUILD)/scan_chains.txt > $(VERIFY_BUILD)/scan_bypass.log
+	grep -q '^SCAN FAIL: chain $(SCAN_LINK_CHAIN),' $(VERIFY_BUILD)/scan_bypass.log
+	@echo "the trace and the shift simulation fail on chain $(SCAN_LINK_CHAIN) with its spare flop bypassed, as they must"
+
+# The case ties RESETN of that flop low, so the trace must refuse it and the simulation must see the reset asserted.
+scan-shift-reset-case: scan-shift
+	@test -n "$(SCAN_LINK_CHAIN)" || { echo "SCAN FAIL: no non-scan flop on a chain in $(or $(SCAN_CHAINS),a missing chains.tsv)"; exit 1; }
+	$(PYTHON) scripts/scan_shift/break_chain.py $(SCAN_VERILOG) --chains $(SCAN_CHAINS) --chain $(SCAN_LINK_CHAIN) --reset --out $(VERIFY_BUILD)/scan_reset.v
+	! $(PYTHON) scripts/scan_shift/trace_chains.py $(VERIFY_BUILD)/scan_reset.v --out $(VERIFY_BUILD)/scan_reset_chains.txt --expect $(SCAN_CHAINS) > $(VERIFY_BUILD)/scan_reset_trace.log
+	grep -q '^TRACE FAIL: chain $(SCAN_LINK_CHAIN): .*RESETN is not tied high' $(VERIFY_BUILD)/scan_reset_trace.log
+	$(IVERILOG) -s scan_shift_tb -o $(VERIFY_BUILD)/scan_reset.vvp scripts/scan_shift/scan_shift_tb.sv $(VERIFY_BUILD)/scan_reset.v $(SCAN_MODELS)
+	! vvp -n $(VERIFY_BUILD)/scan_reset.vvp +chains=$(VERIFY_BUILD)/scan_chains.txt > $(VERIFY_BUILD)/scan_reset.log
+	grep -q '^SCAN FAIL: a set or reset pin of a chained flop' $(VERIFY_BUILD)/scan_reset.log
+	@echo "the trace and the shift simulation fail with RESETN of the spare flop on chain $(SCAN_LINK_CHAIN) tied low, as they must"
 
 # gated clocks while idle
 # The testbench binds an edge counter into every cfr_clock_gate, which the sign-off bench may not do, so it runs here on the RTL. Each case holds one gate enable high in a patched copy of the RTL, and the test must fail and name that gate.

@@ -178,7 +178,35 @@ def trace_chains(design, recorded):
                     pending.append((net_of[(inst, "Y")], inverted + cell.startswith(("INV", "CKINV"))))
                 elif (cell.startswith("SDF") and pin == "SI") or (cell.startswith("DLL") and pin == "D") or (inst.startswith("scan_out_gate") and pin == "A"):
                     found.append(((inst, pin), inverted))
+                elif inst.startswith("spare_") and cell.startswith("AO22") and pin == "A2":
+                    found.append(((inst, pin), inverted))
         return found
+
+    def source_port(net, through):
+        # the port behind a net, through buffers and the named inverters
+        inverted = 0
+        for _ in range(64):
+            pins = design["connections"].get(net, [])
+            ports = [pin for owner, pin in pins if owner == "PIN"]
+            if ports:
+                return ports[0], inverted
+            drivers = [owner for owner, pin in pins if owner != "PIN" and pin in OUTPUT_PINS]
+            if len(drivers) != 1 or not master(drivers[0]).startswith(through):
+                return None, inverted
+            inverted += master(drivers[0]).startswith(("INV", "CKINV"))
+            net = net_of.get((drivers[0], "A"))
+        return None, inverted
+
+    def multiplexed_flop(mux):
+        # a spare flop behind a spare AO22 used as its scan multiplexer: A1 on scan_en, B1 on its inverse, Y on the flop's D
+        if source_port(net_of.get((mux, "A1")), ("BUF", "HB")) != ("scan_en", 0):
+            return None, f"scan multiplexer {mux} has A1 off scan_en"
+        if source_port(net_of.get((mux, "B1")), ("BUF", "HB", "INV")) != ("scan_en", 1):
+            return None, f"scan multiplexer {mux} has B1 off the inverse of scan_en"
+        flops = [owner for owner, pin in design["connections"].get(net_of.get((mux, "Y")), []) if pin == "D" and master(owner).startswith("DFF")]
+        if len(flops) != 1:
+            return None, f"scan multiplexer {mux} drives no single flop"
+        return flops[0], None
 
     def clock_of(inst):
         net = net_of.get((inst, "CLK"))
@@ -218,7 +246,13 @@ def trace_chains(design, recorded):
             (inst, pin), inverted = elements[0]
             inversions += inverted
             cell = master(inst)
-            if cell.startswith("SDF"):
+            if cell.startswith("AO22"):
+                inst, problem = multiplexed_flop(inst)
+                if problem:
+                    problems.append(f"chain {index}: {problem}")
+                    break
+                cell = master(inst)
+            if cell.startswith(("SDF", "DFF")):
                 clock = clock_of(inst)
                 if previous and previous[1] != clock and not previous[2]:
                     problems.append(f"chain {index} passes from {previous[1]} to {clock} at {inst} without a lockup latch")

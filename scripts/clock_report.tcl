@@ -62,6 +62,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
+set clocked_spares {}
 foreach clock {dsp_clk apb_clk} {
   set pins [all_registers -clock_pins -clock [get_clocks $clock]]
   if {$clock eq "dsp_clk"} {
@@ -102,6 +103,19 @@ foreach clock {dsp_clk apb_clk} {
     }
   }
 
+  # spare flops that a metal change put on this clock
+  foreach pin $pins {
+    set flop [get_full_name [get_cells -of_objects $pin]]
+    if {![string match spare_*_flop $flop]} continue
+    dict set clocked_spares $flop $clock
+    set value [latency $pin]
+    if {$value eq ""} continue
+    puts [format "  spare flop %s %.1f ps" [get_full_name $pin] $value]
+    if {$value > $latency_limit} {
+      fail [format "%s: spare flop %s insertion %.1f ps over %.1f ps" $clock [get_full_name $pin] $value $latency_limit]
+    }
+  }
+
   # port registers against the mean
   set port_values {}
   set far ""
@@ -127,6 +141,18 @@ foreach clock {dsp_clk apb_clk} {
     fail [format "%s: port register %s is %.1f ps from the mean, over %.1f ps" $clock [lindex $far 0] $deviation $skew_limit]
   }
 }
+
+# A spare flop with its clock pin off the cluster's tie must be on one of the clocks.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match spare_*_flop [$inst getName]]} continue
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    fail "[$inst getName]/CLK is open"
+  } elseif {![string match spare_*_tie_* [$net getName]] && ![dict exists $clocked_spares [$inst getName]]} {
+    fail "[$inst getName]/CLK is on [$net getName], which carries neither clock"
+  }
+}
+puts "spare flops: [dict size $clocked_spares] on a clock"
 
 if {$failures > 0} {
   puts "clock report: $failures failures"

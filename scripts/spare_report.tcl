@@ -1,7 +1,7 @@
 read_db $::env(SPARE_ODB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-# No register may be farther from a spare flop or gate than half the core's height (51.8 um), which a spread by density meets and a lost or bunched set of clusters does not.
+# No register may be farther from a free spare flop or gate than half the core's height (51.8 um), which a spread by density meets and a lost or bunched set of clusters does not.
 set limit_um [expr {[info exists ::env(SPARE_LIMIT_UM)] ? $::env(SPARE_LIMIT_UM) : 50.0}]
 set failures {}
 
@@ -15,6 +15,36 @@ proc centre {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# spares taken by a metal change
+# The change's map names every spare it took, so a spare whose inputs alone were rewired still counts as used.
+set mapped {}
+if {[info exists ::env(SPARE_MAP)] && $::env(SPARE_MAP) ne ""} {
+  if {![file exists $::env(SPARE_MAP)]} {
+    fail "no change map at $::env(SPARE_MAP)"
+  } else {
+    set stream [open $::env(SPARE_MAP)]
+    gets $stream header
+    if {[lrange [split $header \t] 0 2] ne {cell kind spare}} {
+      fail "$::env(SPARE_MAP) has no change map header"
+    }
+    while {[gets $stream line] >= 0} {
+      lassign [split $line \t] cell kind spare
+      dict set mapped $spare $cell
+    }
+    close $stream
+    puts "spares: change map $::env(SPARE_MAP), [dict size $mapped] spares taken"
+  }
+}
+
+proc tie_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  return ""
+}
+
 # the spares as placed
 set listing [open $::env(SPARE_LIST)]
 gets $listing header
@@ -23,6 +53,8 @@ if {$header ne "name\tmaster\tunit\tcluster"} {
 }
 set by_unit {}
 set by_master {}
+set used_by_master {}
+set used {}
 set flops {}
 set gates {}
 set total 0
@@ -31,9 +63,11 @@ while {[gets $listing line] >= 0} {
   lassign [split $line \t] name master unit cluster
   incr total
   dict set listed $name 1
+  dict incr by_master $master 0
+  dict incr used_by_master $master 0
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
-    fail "$name is gone"
+    fail "$name is missing from the database"
     continue
   }
   if {[[$inst getMaster] getName] ne $master} {
@@ -48,21 +82,52 @@ while {[gets $listing line] >= 0} {
     }
   }
   set is_flop [string match DFF* $master]
+  set is_tie [string match TIE* $master]
   if {!$is_flop && ![$inst isDoNotTouch]} {
     fail "$name is not dont-touch"
   }
+
+  # A cluster tie in place drives its cluster's tie net, and any other spare in place drives nothing.
+  set driven {}
   foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {[$iterm isOutputSignal] && $net ne "NULL" && (![string match TIE* $master] || $cluster eq "field")} {
-      fail "$name drives [$net getName]"
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend driven [[$iterm getNet] getName]
     }
-    if {[$iterm isInputSignal] && ($net eq "NULL" || ![string match spare_${cluster}_* [$net getName]])} {
-      fail "$name/[[$iterm getMTerm] getName] is not tied in its cluster"
+  }
+  set in_place {}
+  if {$is_tie && $cluster ne "field"} {
+    set in_place [list spare_${cluster}_tie_[expr {[string match TIEHI* $master] ? "high" : "low"}]]
+  }
+  if {$driven ne $in_place || [dict exists $mapped $name]} {
+    dict incr used_by_master $master
+    dict set used $name $master
+    set role [expr {[dict exists $mapped $name] ? "for [dict get $mapped $name]" : "outside the change map"}]
+    puts "spares: used $name ($master) $role, driving [expr {$driven eq {} ? "nothing" : [join $driven {, }]}]"
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] eq "NULL"} {
+        fail "$name/[[$iterm getMTerm] getName] is open"
+      }
+    }
+    continue
+  }
+
+  # Free spares stay tied as in the base: SETN and RESETN to the cluster's high tie, every other input to its low tie.
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set pin [[$iterm getMTerm] getName]
+    set net [$iterm getNet]
+    set level [expr {$pin in {SETN RESETN} ? "high" : "low"}]
+    if {$net eq "NULL"} {
+      fail "$name/$pin is not tied"
+    } elseif {[$net getName] ne "spare_${cluster}_tie_$level"} {
+      fail "$name/$pin is on [$net getName], not on spare_${cluster}_tie_$level"
+    } elseif {[tie_driver $net] ne "spare_${cluster}_$level"} {
+      fail "$name/$pin is on spare_${cluster}_tie_$level, which is not driven by spare_${cluster}_$level"
     }
   }
   if {$is_flop} {
     lappend flops [centre $inst]
-  } elseif {![string match TIE* $master]} {
+  } elseif {!$is_tie} {
     lappend gates [centre $inst]
   }
 }
@@ -71,10 +136,14 @@ if {$total == 0} {
   fail "no spares listed"
 }
 
-# Cluster ties drive their own cluster's inputs, and the ties beside the metal-configurable fields drive nothing.
 foreach inst [$block getInsts] {
   if {[string match spare_* [$inst getName]] && ![dict exists $listed [$inst getName]]} {
     fail "[$inst getName] is not in the spare list"
+  }
+}
+dict for {spare cell} $mapped {
+  if {![dict exists $listed $spare]} {
+    fail "the change map takes $spare for $cell, which is not in the spare list"
   }
 }
 
@@ -93,10 +162,12 @@ dict for {unit count} $by_unit {
   puts [format "spares: unit %-12s %4d cells" $unit $count]
 }
 dict for {master count} $by_master {
-  puts [format "spares: master %-22s %4d" $master $count]
+  set taken [dict get $used_by_master $master]
+  puts [format "spares: master %-22s %4d, %3d used, %4d free" $master $count $taken [expr {$count - $taken}]]
 }
+puts [format "spares: %d used, %d free" [dict size $used] [expr {$total - [dict size $used]}]]
 
-# distance from every register
+# distance from every register to the free spares
 proc nearest {point points} {
   lassign $point x y
   set best inf
@@ -109,6 +180,7 @@ proc nearest {point points} {
   return $best
 }
 
+# The registers are the scan flops and every spare flop now in use.
 set worst_flop 0
 set worst_gate 0
 set worst_flop_name ""
@@ -117,7 +189,8 @@ set registers 0
 set sum_flop 0.0
 set sum_gate 0.0
 foreach inst [$block getInsts] {
-  if {![string match SDF* [[$inst getMaster] getName]]} continue
+  set master [[$inst getMaster] getName]
+  if {![string match SDF* $master] && !([dict exists $used [$inst getName]] && [string match DFF* $master])} continue
   incr registers
   set point [centre $inst]
   set to_flop [nearest $point $flops]
@@ -135,16 +208,18 @@ foreach inst [$block getInsts] {
 }
 if {$registers == 0} {
   fail "no registers found"
+} elseif {$flops eq {} || $gates eq {}} {
+  fail "no free spare flop or gate is left"
 } else {
-  puts [format "spares: %d registers, nearest spare flop %.1f um on average and %.1f um at most (%s)" \
+  puts [format "spares: %d registers, nearest free spare flop %.1f um on average and %.1f um at most (%s)" \
     $registers [expr {$sum_flop / $registers / $dbu}] [expr {double($worst_flop) / $dbu}] $worst_flop_name]
-  puts [format "spares: nearest spare gate %.1f um on average and %.1f um at most (%s)" \
+  puts [format "spares: nearest free spare gate %.1f um on average and %.1f um at most (%s)" \
     [expr {$sum_gate / $registers / $dbu}] [expr {double($worst_gate) / $dbu}] $worst_gate_name]
 }
 # Distances are Manhattan, between cell centres.
 foreach {kind worst} [list flop $worst_flop gate $worst_gate] {
   if {$worst > $limit_um * $dbu} {
-    fail [format "a register is %.1f um from the nearest spare $kind, over %.1f um" [expr {double($worst) / $dbu}] $limit_um]
+    fail [format "a register is %.1f um from the nearest free spare $kind, over %.1f um" [expr {double($worst) / $dbu}] $limit_um]
   }
 }
 

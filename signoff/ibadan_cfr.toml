@@ -1,26 +1,7 @@
 include = ["signoff/ibadan_cfr.limits.toml", "signoff/ibadan_cfr.design.toml"]
 
+# Main's RTL is that of release 1.2. CI checks it here with lock, design, bench, mutants, coverage and the early check of its placed database. The released layouts are signed off elsewhere: release 1.1's base by its own commit's configuration in build/base (make signoff-base), and release 1.2 by ibadan_cfr_metal.toml. A full run of this file needs 'make eco' on main, which no release uses.
 [files]
 synth = "build/flow/results/asap7/ibadan_cfr/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/ibadan_cfr/eco/6_final.odb"
 gds = "build/flow/results/asap7/ibadan_cfr/eco/6_final.gds"
-
-[[rebuilt]]
-committed = "handoff/ibadan_cfr.lef"
-built = "build/handoff/ibadan_cfr.lef"
-
-[[rebuilt]]
-committed = "handoff/ibadan_cfr_*.lib"
-built = "build/handoff/ibadan_cfr_*.lib"
-
-[[rebuilt]]
-committed = "handoff/*.sdc"
-built = "build/handoff/*.sdc"
-
-[[rebuilt]]
-committed = "handoff/slice_plan"
-built = "build/handoff/slice_plan"
-
-[[rebuilt]]
-committed = "handoff/slice_slots.tsv"
-built = "build/handoff/slice_slots.tsv"

@@ -48,6 +48,11 @@ module scan_shift_tb;
   // the tester runs both clocks from one 10 ns source in shift mode
   always #(PERIOD_NS / 2) clk = ~clk;
 
+  // set and reset pins of chained non-scan flops, from trace_chains.py
+  int async_pins;
+  int async_errors;
+  scan_shift_async async_watch (.clk(clk), .pins(async_pins), .errors(async_errors));
+
   int length [CHAINS];
   bit invert [CHAINS];
   int errors [CHAINS];
@@ -107,8 +112,11 @@ module scan_shift_tb;
         failed++;
       end
     end
-    if (failed > 0) $fatal(1, "SCAN FAIL: %0d of %0d chains", failed, CHAINS);
-    $display("SCAN PASS: %0d bits through each of %0d chains of %0d cycles at most", PATTERN, CHAINS, longest);
+    if (async_errors > 0)
+      $display("SCAN FAIL: a set or reset pin of a chained flop was not at 1 at %0d clock edges", async_errors);
+    if (failed > 0 || async_errors > 0) $fatal(1, "SCAN FAIL: %0d of %0d chains", failed, CHAINS);
+    $display("SCAN PASS: %0d bits through each of %0d chains of %0d cycles at most, %0d set and reset pins held at 1",
+             PATTERN, CHAINS, longest, async_pins);
     $finish;
   end
 

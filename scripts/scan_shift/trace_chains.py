@@ -124,6 +124,29 @@ class Netlist:
             net = self.pins[source[0]]["A"]
         return self.port_bits[net]
 
+    def polarity(self, net):
+        # the port bit behind a net, and the parity of the inverters on the way
+        net, inversions = self.find(net), 0
+        while net not in self.port_bits:
+            source = self.driver.get(net)
+            if not source or not BUFFERS.match(self.cells[source[0]]):
+                return None, 0
+            inversions += "INV" in self.cells[source[0]]
+            net = self.pins[source[0]]["A"]
+        return self.port_bits[net], inversions % 2
+
+    def level(self, net):
+        # the constant on a net from a tie cell or a literal, else None
+        net = self.find(net)
+        if net.startswith("const"):
+            return int(net[-1])
+        source = self.driver.get(net)
+        if source and self.cells[source[0]].startswith("TIEHI"):
+            return 1
+        if source and self.cells[source[0]].startswith("TIELO"):
+            return 0
+        return None
+
     def clock_root(self, net):
         while True:
             port = self.port_of(net)
@@ -138,6 +161,22 @@ class Netlist:
             if not source or not self.cells[source[0]].startswith("ICG"):
                 return "?"
             net = self.pins[source[0]]["CLK"]
+
+
+def scan_mux(netlist, flop):
+    # A non-scan flop shifts through an AO22 at D: A1 on scan_en, B1 on its inverse, A2 from the previous element.
+    net = netlist.pins[flop].get("D")
+    source = netlist.driver.get(net) if net else None
+    if not source or not netlist.cells[source[0]].startswith("AO22"):
+        return None, f"reaches {flop}, whose D is not driven by an AO22 scan multiplexer"
+    mux = source[0]
+    pins = netlist.pins[mux]
+    for pin, wanted in (("A1", 0), ("B1", 1)):
+        if not pins.get(pin) or netlist.polarity(pins[pin]) != ("scan_en", wanted):
+            return None, f"reaches scan multiplexer {mux} of {flop}, whose {pin} is not on {'an inverter of ' if wanted else ''}scan_en"
+    if not pins.get("A2"):
+        return None, f"reaches scan multiplexer {mux} of {flop}, whose A2 is open"
+    return pins["A2"], None
 
 
 def trace(netlist, index):
@@ -162,11 +201,20 @@ def trace(netlist, index):
         cell = netlist.cells[inst]
         pins = netlist.pins[inst]
         if cell.startswith("SDF"):
-            stages.append((inst, cell, "flop"))
+            stages.append((inst, cell, "flop", inversions))
             inversions += 1
             net = pins["SI"]
+        elif cell.startswith("DFF"):
+            stages.append((inst, cell, "flop", inversions))
+            inversions += pin == "QN"
+            for reset in ("SETN", "RESETN"):
+                if reset in pins and netlist.level(pins[reset]) != 1:
+                    return None, f"reaches {inst}, whose {reset} is not tied high"
+            net, problem = scan_mux(netlist, inst)
+            if problem:
+                return None, problem
         elif re.match(r"D[HL]Lx", cell):
-            stages.append((inst, cell, "latch"))
+            stages.append((inst, cell, "latch", inversions))
             net = pins["D"]
         elif BUFFERS.match(cell):
             inversions += "INV" in cell
@@ -182,13 +230,15 @@ def trace(netlist, index):
             return None, f"stops at {cell} {inst}"
         if net is None:
             return None, f"{inst} has an open input"
-    return stages[::-1], inversions
+    # inversions from scan_in up to and including each element
+    stages = [(inst, cell, kind, inversions - after) for inst, cell, kind, after in stages[::-1]]
+    return stages, inversions
 
 
 def latency(stages):
     # Capture times in cycles of the shift clock: rising-edge flops at whole cycles, falling-edge ones half a cycle later.
     time = 0.0
-    for _, cell, kind in stages:
+    for _, cell, kind, _ in stages:
         if kind == "flop":
             phase = 0.5 if cell.startswith("SDFL") else 0.0
             time = (time - phase) // 1 + 1 + phase
@@ -201,12 +251,14 @@ def main():
     parser.add_argument("--top", default="ibadan_cfr")
     parser.add_argument("--out", required=True, help="chain table for the testbench")
     parser.add_argument("--expect", help="chain description written by the stitching step")
+    parser.add_argument("--async-pins", help="testbench module that watches the set and reset pins of chained flops")
     args = parser.parse_args()
 
     netlist = Netlist(args.netlist, args.top)
 
     errors = []
     chains = []
+    clocks = {}
     print("chain  flops  latches  clock changes  length  inverts")
     for index in range(CHAINS):
         stages, result = trace(netlist, index)
@@ -215,51 +267,92 @@ def main():
             chains.append(None)
             continue
         previous, latched, changes = None, False, 0
-        for inst, _, kind in stages:
+        for inst, _, kind, _ in stages:
+            clock = netlist.clock_root(netlist.pins[inst]["CLK"])
+            clocks[inst] = clock
             if kind == "latch":
                 latched = True
                 continue
-            clock = netlist.clock_root(netlist.pins[inst]["CLK"])
             if previous and clock != previous:
                 changes += 1
                 if not latched:
                     errors.append(f"chain {index}: {inst} changes clock from {previous} to {clock} with no lockup latch")
             previous, latched = clock, False
-        kinds = [kind for _, _, kind in stages]
+        kinds = [kind for _, _, kind, _ in stages]
         length = latency(stages)
-        chains.append((stages, length, result % 2))
+        chains.append((stages, length, result))
         print(f"{index:5}  {kinds.count('flop'):5}  {kinds.count('latch'):7}  {changes:13}  {length:6}  {'yes' if result % 2 else 'no':>7}")
 
     chained = [stage for chain in chains if chain for stage in chain[0]]
-    names = {inst for inst, _, _ in chained}
-    # Spare flops stand outside the chains, with their clock tied off until an ECO uses them.
+    names = {stage[0] for stage in chained}
+
+    # spare flops
+    # A spare flop that an ECO has clocked or whose output it uses is a register of the design, so it must be on a chain.
     spares = sorted(inst for inst, cell in netlist.cells.items() if re.match(r"(SDF|DFF)", cell) and inst.startswith("spare_"))
     loose = sorted(inst for inst, cell in netlist.cells.items() if re.match(r"(SDF|DFF)", cell) and inst not in names and inst not in spares)
+    in_chains = [inst for inst in spares if inst in names]
+    for inst in spares:
+        pins = netlist.pins[inst]
+        if inst in names or errors:
+            continue
+        clocked = pins.get("CLK") and netlist.level(pins["CLK"]) is None
+        driving = any(pins.get(pin) for pin in ("Q", "QN"))
+        if clocked or driving:
+            errors.append(f"spare flop {inst} is in use ({'clock pin on ' + pins['CLK'] if clocked else 'output connected'}) but on no chain")
     if spares:
-        print(f"{len(spares)} spare flops left out of the chains")
+        print(f"spare flops: {len(in_chains)} in the chains{' (' + ', '.join(in_chains) + ')' if in_chains else ''}, {len(spares) - len(in_chains)} left out")
     if loose and not errors:
         errors.append(f"{len(loose)} flops are on no chain, among them {', '.join(loose[:3])}")
 
     if args.expect:
         expected = defaultdict(list)
+        totals = {}
         with open(args.expect) as table:
             for row in csv.DictReader(table, delimiter="\t"):
                 if row["cell"] != "port":
-                    expected[int(row["chain"])].append(row["instance"])
+                    expected[int(row["chain"])].append((row["instance"], row["cell"], row["clock"], int(row["inversions"])))
+                elif row["instance"].startswith("scan_out"):
+                    totals[int(row["chain"])] = int(row["inversions"])
         for index, chain in enumerate(chains):
-            if chain and [inst for inst, _, _ in chain[0]] != expected[index]:
+            if not chain:
+                continue
+            if [stage[0] for stage in chain[0]] != [row[0] for row in expected[index]]:
                 errors.append(f"chain {index}: the netlist's order differs from {args.expect}")
+                continue
+            for (inst, cell, _, inverted), row in zip(chain[0], expected[index]):
+                found = (inst, cell, clocks[inst], inverted)
+                if found != row:
+                    errors.append(f"chain {index}: {inst} is {cell} on {clocks[inst]} after {inverted} inversions, {args.expect} has {row[1]} on {row[2]} after {row[3]}")
+                    break
+            if totals.get(index) != chain[2]:
+                errors.append(f"chain {index}: {chain[2]} inversions to scan_out[{index}], {args.expect} has {totals.get(index)}")
 
     with open(args.out, "w") as table:
         for index, chain in enumerate(chains):
             if chain:
-                table.write(f"{index} {chain[1]} {chain[2]}\n")
+                table.write(f"{index} {chain[1]} {chain[2] % 2}\n")
+
+    # set and reset pins
+    # Every asynchronous pin of a chained non-scan flop must sit at 1 throughout the shift, which the testbench watches with this module.
+    watched = [(inst, pin) for inst, cell, _, _ in chained if cell.startswith("DFF")
+               for pin in ("SETN", "RESETN") if pin in netlist.pins[inst]]
+    if args.async_pins:
+        with open(args.async_pins, "w") as module:
+            module.write(f"// written by trace_chains.py from {args.netlist}\n")
+            module.write("module scan_shift_async (input logic clk, output int pins, output int errors);\n")
+            module.write(f"  assign pins = {len(watched)};\n  initial errors = 0;\n")
+            for inst, pin in watched:
+                path = "scan_shift_tb.dut." + (f"\\{inst} " if re.search(r"\W", inst) else inst) + f".{pin}"
+                module.write(f"  always @(negedge clk) if ({path} !== 1'b1) begin\n")
+                module.write(f'    if (errors == 0) $display("{inst}/{pin} is %b during shift, 1 expected", {path});\n')
+                module.write("    errors++;\n  end\n")
+            module.write("endmodule\n")
 
     for error in errors:
         print(f"TRACE FAIL: {error}")
     if errors:
         sys.exit(1)
-    flops = sum(kind == "flop" for _, _, kind in chained)
+    flops = sum(stage[2] == "flop" for stage in chained)
     print(f"TRACE PASS: {CHAINS} chains from scan_in to scan_out, {flops} flops and {len(chained) - flops} lockup latches")
 
 
