@@ -55,11 +55,13 @@ METAL_OWN_SETTINGS = ECO_RESULTS=$(METAL_RESULTS) SCAN_RESULTS=$(METAL_RESULTS) 
   SIGNOFF_PARASITICS=$(CURDIR)/$(METAL_SIGNOFF_OUT)/parasitics FLOW_BUILD=$(FLOW_BUILD)/metal_checks VERIFY_BUILD=build/verify_metal
 
 # The hand-off views are built first, because sign-off holds the committed ones to them.
-signoff-metal: eco-metal metal-synth
+signoff-metal: base
+	$(MAKE) --no-print-directory eco-metal metal-synth
 	mkdir -p $(METAL_LOGS) $(FLOW_BUILD)/metal_checks
 	$(MAKE) --no-print-directory handoff ECO_RESULTS=$(METAL_RESULTS) HANDOFF_DIR=$(CURDIR)/build/handoff_metal > $(METAL_LOGS)/handoff.log 2>&1
 	status=0; \
 	signoff run signoff/ibadan_cfr_metal.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(METAL_SIGNOFF_OUT) | tee $(METAL_LOGS)/run.log || status=1; \
+	$(MAKE) --no-print-directory metal-masks > $(METAL_LOGS)/masks.log 2>&1 || { echo "FAIL  metal:masks  ($(METAL_LOGS)/masks.log)"; status=1; }; \
 	for entry in $(METAL_OWN_CHECKS); do \
 	  key=$${entry%%:*}; target=$${entry#*:}; \
 	  if $(MAKE) --no-print-directory $$target $(METAL_OWN_SETTINGS) > $(METAL_LOGS)/$$key.log 2>&1; then \

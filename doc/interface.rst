@@ -151,8 +151,8 @@ starts at the fourth edge or later is carried out. An unmapped address ends
 with PSLVERR and reads as zero. A write to a read-only field is ignored.
 
 The version field of ID and the spare bits of BRIDGE are driven by tie cells,
-so a revision made in metal alone can change them. Release 1.0 read version 1
-and release 1.1 reads version 2. Software must ignore the spare bits.
+so a revision made in metal alone can change them. Release 1.2 reads version 3.
+Software must ignore the spare bits.
 
 Register map
 ------------
@@ -168,13 +168,13 @@ Register map
    * - 0x0000
      - ID
      - RO
-     - 0x43465220 + TAPS
-     - [31:8] 0x434652, [7:4] version 2, [3:0] ``TAPS``
+     - 0x43465230 + TAPS
+     - [31:8] 0x434652, [7:4] version 3, [3:0] ``TAPS``
    * - 0x0004
      - BRIDGE
-     - RO
+     - RO, [1] W1C
      - 0
-     - [0] dsp side ready, [3:1] spare, read 0
+     - [0] dsp side ready, [1] ERROR, [3:2] spare, read 0
    * - 0x0100 + 0x100 b
      - CTRL
      - RW
@@ -225,6 +225,13 @@ Register map
      - RO
      - RAM
      - [7:0] error code I, [15:8] error code Q, [16] sym, [17] clip I, [18] clip Q, [22:19] set, [23] enabled
+
+ERROR in BRIDGE is set at the edge that ends a transfer with PSLVERR, so the
+next transfer reads it. It stays set through later transfers until a completed
+write to BRIDGE with bit 1 high clears it, or the APB reset does. A write with
+bit 1 low leaves it, and the dsp reset does not touch it. A write to BRIDGE
+always ends without PSLVERR, so no transfer both sets and clears the flag.
+Were both to meet at one edge, the set would win.
 
 ``b`` is the branch (0 or 1). In STATUS, pending means a commit has been made
 and not yet bound, loaded means its load has completed and it waits for a
@@ -324,12 +331,19 @@ Resets
    * - ``dsp_rst_n``
      - 40 ns, both clocks running
      - dsp-side registers, filter state, delay write count, snapshot state
-     - RAM contents, APB side
+     - RAM contents, APB side with BRIDGE ERROR
    * - ``apb_rst_n``
      - 40 ns, both clocks running
-     - APB slave and APB half of the bridge
+     - APB slave with BRIDGE ERROR, APB half of the bridge
      - dsp side, settings, streams
 
 Either reset may be applied alone, in mid-traffic, or both together in any
 order. After the dsp reset both branches are disabled with unity gain, no set
 and delay 0, and the first commit is needed to enable them.
+
+Earlier releases
+----------------
+
+Release 1.1 reads version 2 and release 1.0 version 1. Neither has ERROR.
+Their BRIDGE[1] is a spare bit that reads 0, and every write to BRIDGE is
+ignored. The rest of this document holds for release 1.1 as well.

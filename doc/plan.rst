@@ -459,17 +459,32 @@ is left free because a dont-touch flop stops the tree builder, and since it
 drives nothing no repair touches it. Its clock pin is tied low and an ECO
 connects it to a clock net.
 
-The version field of ID and the three spare bits of BRIDGE are driven by tie
-cells in the RTL (``cfr_tie``), which synthesis keeps and the floorplan marks
-dont-touch. A spare TIEHIx1 and TIELOx1 stand beside each of them, so a
-revision moves one connection a bit. The reset nets ``rst`` and ``apb_rst``
-keep their names through synthesis, so that a change can reach them.
+The version field of ID and the spare bits of BRIDGE ([3:2], and [3:1] in
+release 1.1) are driven by tie cells in the RTL (``cfr_tie``), which synthesis
+keeps and the floorplan marks dont-touch. A spare TIEHIx1 and TIELOx1 stand
+beside each of them, so a revision moves one connection a bit. The reset nets
+``rst`` and ``apb_rst`` keep their names through synthesis, so that a change
+can reach them.
 
 A metal-only change is written as netlist edits and applied to the routed base
 by the flow's metal ECO stage. It maps each new gate or flop onto the nearest
 free spare of its kind, connects it, routes the changed nets again and writes
 the views. Its sign-off configuration holds the base layers, cells, pins and
 outline to the base database.
+
+A flop taken from the spares has no scan input, so the change also builds its
+scan multiplexer from a spare AO22x1 and INVx1 on ``scan_en`` and breaks a
+chain of the flop's clock domain next to it to pass through the new flop.
+Because the flop's only output is QN, like the SDFH's, the chain's inversion
+count grows by one. The chains stay 16, within 5% of each other.
+
+A revision must fit masks that are already made, so its base is never rebuilt
+from main's RTL and scripts. ``make base`` takes the release commit's files
+from the clone's history (release 1.1 is commit 8f5d4b9) and runs that
+commit's own flow in ``build/base``. Before the change is applied, the base's
+GDS is held to a per-layer digest of the released GDS
+(``handoff/release_1_1/layer_digest.tsv``), and a base that differs on any
+layer stops the revision.
 
 Sizing
 ------
@@ -522,3 +537,20 @@ take a fix in metal alone:
    * - The reset nets ``rst`` and ``apb_rst`` kept by name
      - Review finding R13: a register added from spares needs its domain's
        reset, which synthesis otherwise merges into the gates.
+
+Release 1.2 made two more, in the RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+   * - BRIDGE[1] becomes ERROR, a sticky flag set when a transfer ends with
+       PSLVERR and cleared by writing 1 to it or by the APB reset (interface
+       specification, Register map)
+     - Firmware must learn that a transfer was refused without checking
+       PSLVERR on every transfer, and clear the flag without resetting the
+       block.
+   * - The version field of ID reads 3
+     - Software tells release 1.2, which has ERROR, from release 1.1, which
+       reads 2 and has a spare bit in its place.

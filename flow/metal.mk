@@ -25,3 +25,12 @@ $(METAL_RESULTS)/6_final.gds: flow/eco_metal.tcl $(METAL_CHANGE) $(METAL_DIGEST_
 
 metal-synth:
 	$(MAKE) --no-print-directory synth FLOW_BUILD=$(METAL_SYNTH)
+
+# masks that the revision renews
+# Lists each layer of the revision's GDS against the base's, with the shapes removed and added, so the release notes can name the masks to renew.
+metal-masks:
+	mkdir -p $(FLOW_BUILD)/digest
+	$(LAYER_DIGEST) -rd gds=$(METAL_RESULTS)/6_final.gds -rd base=$(METAL_BASE)/6_final.gds > $(FLOW_BUILD)/digest/masks.tsv
+	grep -v '^same' $(FLOW_BUILD)/digest/masks.tsv
+
+.PHONY: metal-masks

@@ -22,14 +22,23 @@ class IbadanCfr:
         self.branches = [Branch(taps) for _ in range(2)]
         self.snapshots = [Snapshot() for _ in range(2)]
         self.staged = [Staged() for _ in range(2)]
+        self.dsp_ready = True
+        self.error = False
 
-    def dsp_reset(self):
-        # every RAM keeps its contents
+    def dsp_reset(self, hold=False):
+        # every RAM and the APB side keep their contents
         for branch in self.branches:
             branch.reset()
         for snapshot in self.snapshots:
             snapshot.reset()
         self.staged = [Staged() for _ in range(2)]
+        self.dsp_ready = not hold
+
+    def dsp_release(self):
+        self.dsp_ready = True
+
+    def apb_reset(self):
+        self.error = False
 
     def step(self, inputs):
         """inputs: per branch None or (i, q, sym). Returns per branch None or Output."""
@@ -55,13 +64,32 @@ class IbadanCfr:
                 | branch.set_number << 4
                 | branch.gain << 8)
 
+    def end_transfer(self, pslverr):
+        # the flag is set at the edge that ends the transfer, so the next one reads it
+        if pslverr:
+            self.error = True
+        return pslverr
+
     def write(self, address, data):
         """Returns pslverr."""
         kind, number, index = reg.decode(address)
-        if kind in ("id", "bridge", "status", "snaplo", "snaphi"):
+        # cleared before the set below, which would win if a BRIDGE write could end with PSLVERR
+        if kind == "bridge" and data & reg.BRIDGE_ERROR:
+            self.error = False
+        return self.end_transfer(self.write_register(kind, number, index, data))
+
+    def read(self, address):
+        """Returns (data, pslverr)."""
+        data, pslverr = self.read_register(*reg.decode(address))
+        return data, self.end_transfer(pslverr)
+
+    def write_register(self, kind, number, index, data):
+        if kind in ("id", "bridge"):
             return 0
-        if kind == "unmapped":
+        if kind == "unmapped" or not self.dsp_ready:
             return 1
+        if kind in ("status", "snaplo", "snaphi"):
+            return 0
         if kind == "coef":
             self.coef_ram.write(index // 8, index % 8, data)
             return 0
@@ -85,15 +113,12 @@ class IbadanCfr:
                 return 1
         return 0
 
-    def read(self, address):
-        """Returns (data, pslverr)."""
-        kind, number, index = reg.decode(address)
+    def read_register(self, kind, number, index):
         if kind == "id":
             return reg.ID_BASE + self.taps, 0
         if kind == "bridge":
-            # the model is never read while the dsp side is in reset
-            return 1, 0
-        if kind == "unmapped":
+            return (reg.BRIDGE_READY if self.dsp_ready else 0) | (reg.BRIDGE_ERROR if self.error else 0), 0
+        if kind == "unmapped" or not self.dsp_ready:
             return 0, 1
         if kind == "coef":
             return self.coef_ram.read(index // 8, index % 8), 0

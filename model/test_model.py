@@ -4,6 +4,9 @@ from model import IbadanCfr, Branch, CoefSet, Switch, UNITY_GAIN, location, roun
 from model import registers as reg
 
 ZERO_TAPS = ((0, 0),) * 7
+READY = reg.BRIDGE_READY
+ERROR = reg.BRIDGE_ERROR
+FULL_BUT_ERROR = 0xFFFFFFFF & ~ERROR
 
 
 def taps_with(**values):
@@ -187,7 +190,7 @@ def test_coefficient_word_layout():
 
 def test_registers_and_status():
     block = IbadanCfr(taps=5)
-    assert block.read(reg.ID) == (0x43465225, 0)
+    assert block.read(reg.ID) == (0x43465235, 0)
     assert block.read(reg.branch_register(1, reg.GAIN)) == (0x400, 0)
     assert block.read(0x0120) == (0, 1)
     assert block.write(0x1200, 5) == 1
@@ -245,3 +248,76 @@ def test_dsp_reset_keeps_coefficients_only():
 def test_unwritten_coefficient_word_is_refused():
     with pytest.raises(ValueError):
         IbadanCfr().read(reg.coef_address(0, 0))
+
+
+def refuse_unmapped_read(block):
+    return block.read(0x0008)[1]
+
+
+def refuse_unmapped_write(block):
+    return block.write(0x1200, 5)
+
+
+def refuse_busy_snapshot_read(block):
+    assert block.write(reg.branch_register(1, reg.SNAP), 0b11) == 0
+    return block.read(reg.snap_address(1, 7, high=True))[1]
+
+
+def refuse_arm_while_armed(block):
+    snap = reg.branch_register(0, reg.SNAP)
+    assert block.write(snap, 1) == 0
+    assert block.read(reg.BRIDGE) == (READY, 0)
+    return block.write(snap, 1)
+
+
+def refuse_in_dsp_reset(block):
+    block.dsp_reset(hold=True)
+    assert block.read(reg.BRIDGE) == (0, 0)
+    pslverr = block.write(reg.branch_register(0, reg.GAIN), 0x123)
+    block.dsp_release()
+    assert block.read(reg.branch_register(0, reg.GAIN)) == (0x400, 0)
+    return pslverr
+
+
+@pytest.mark.parametrize("refuse", [refuse_unmapped_read, refuse_unmapped_write,
+                                    refuse_busy_snapshot_read, refuse_arm_while_armed,
+                                    refuse_in_dsp_reset])
+def test_bridge_error_set_by_a_refused_transfer(refuse):
+    block = IbadanCfr()
+    assert block.read(reg.BRIDGE) == (READY, 0)
+    assert refuse(block) == 1
+    assert block.read(reg.BRIDGE) == (READY | ERROR, 0)
+
+
+def test_bridge_error_held_until_a_write_of_one():
+    block = IbadanCfr()
+    assert block.read(0x0008) == (0, 1)
+
+    # held across other transfers, writes of bit 1 elsewhere among them
+    block.write(reg.ID, ERROR)
+    block.write(reg.branch_register(0, reg.STATUS), ERROR)
+    block.write(reg.branch_register(0, reg.GAIN), 0x402)
+    assert block.read(reg.branch_register(0, reg.GAIN)) == (0x402, 0)
+    assert block.read(reg.BRIDGE) == (READY | ERROR, 0)
+    assert block.read(reg.BRIDGE) == (READY | ERROR, 0)
+
+    assert block.write(reg.BRIDGE, FULL_BUT_ERROR) == 0
+    assert block.read(reg.BRIDGE) == (READY | ERROR, 0)
+    assert block.write(reg.BRIDGE, ERROR) == 0
+    assert block.read(reg.BRIDGE) == (READY, 0)
+    assert block.write(reg.BRIDGE, ERROR) == 0
+    assert block.read(reg.BRIDGE) == (READY, 0)
+
+
+def test_bridge_error_cleared_by_apb_reset_and_kept_by_dsp_reset():
+    block = IbadanCfr()
+    block.write(reg.branch_register(1, reg.DELAY), 5)
+    assert block.write(0x0300, 1) == 1
+    block.apb_reset()
+    assert block.read(reg.BRIDGE) == (READY, 0)
+    assert block.read(reg.branch_register(1, reg.DELAY)) == (5, 0)
+
+    assert block.write(0x0300, 1) == 1
+    block.dsp_reset()
+    assert block.read(reg.BRIDGE) == (READY | ERROR, 0)
+    assert block.read(reg.branch_register(1, reg.DELAY)) == (0, 0)

@@ -23,7 +23,9 @@ module ibadan_cfr_tb;
   localparam logic [13:0] ADDR_SNAP = 14'h0118;
   localparam logic [13:0] ADDR_COEF = 14'h1000;
   localparam logic [13:0] ADDR_SNAPLO = 14'h2000;
+  localparam logic [13:0] ADDR_UNMAPPED = 14'h0008;
   localparam logic [11:0] UNITY = 12'h400;
+  localparam logic [31:0] ID_BASE = 32'h43465230;
 
   // ports
   logic        dsp_clk = 1'b0;
@@ -568,14 +570,15 @@ module ibadan_cfr_tb;
     apb_result_t result;
     apb_access(1'b0, ADDR_ID, '0, result);
     if (result.error) fail("ID read ends with PSLVERR");
-    if (result.data[31:4] != 28'h4346522 || result.data[3:0] < 4 || result.data[3:0] > 7)
+    if (result.data[31:4] != ID_BASE[31:4] || result.data[3:0] < 4 || result.data[3:0] > 7)
       fail($sformatf("ID reads %h", result.data));
     if (taps != 0 && result.data[3:0] != taps[3:0]) fail($sformatf("ID reads %h, TAPS was %0d", result.data, taps));
     if (result.waits != 0) fail($sformatf("ID read takes %0d wait states", result.waits));
     taps = result.data[3:0];
     apb_access(1'b0, ADDR_BRIDGE, '0, result);
     if (result.error) fail("BRIDGE read ends with PSLVERR");
-    if (result.data[0] != 1'b1) fail($sformatf("BRIDGE reads %h with the dsp side out of reset", result.data));
+    if (result.data[0] != 1'b1 || result.data[31:2] != '0)
+      fail($sformatf("BRIDGE reads %h with the dsp side out of reset", result.data));
     if (result.waits != 0) fail($sformatf("BRIDGE read takes %0d wait states", result.waits));
   endtask
 
@@ -817,7 +820,7 @@ module ibadan_cfr_tb;
     set_apb_rst(1'b1);
     gain = 12'($urandom());
     case (kind)
-      0: begin address = ADDR_ID; want = 32'h43465220 | taps; mask = '1; end
+      0: begin address = ADDR_ID; want = ID_BASE | taps; mask = '1; end
       1: begin address = reg_address(ADDR_GAIN, 0); want = {20'h0, gain_shadow[0]}; mask = 32'hFFF; end
       default: begin address = reg_address(ADDR_GAIN, 1); want = {20'h0, gain}; mask = 32'hFFF; end
     endcase
@@ -1105,7 +1108,7 @@ module ibadan_cfr_tb;
     apb_transfer(1'b0, ADDR_ID, '0, 1'b1, result);
     apb_busy = 1'b0;
     if (result.aborted || result.start_edge != dsp_rise_apb_edge) fail("ID read after the dsp reset misplaced");
-    if (result.error || result.data != (32'h43465220 | taps) || result.waits != 0)
+    if (result.error || result.data != (ID_BASE | taps) || result.waits != 0)
       fail($sformatf("ID read at the first edge after the dsp reset: %h, PSLVERR %0d, %0d wait states", result.data,
                      result.error, result.waits));
     check_works("after a dsp reset with refused accesses", 1'b1);
@@ -1117,7 +1120,73 @@ module ibadan_cfr_tb;
     check_works("after the dsp reset accesses", 1'b1);
   endtask
 
+  // BRIDGE ERROR
+  // Each transfer starts at the edge after the one before it ends, so a read shows the flag as the
+  // next transfer sees it.
+  task automatic expect_bridge_error(input bit error, input string what);
+    apb_result_t result;
+    logic [31:0] want;
+    want = {30'h0, error, 1'b1};
+    apb_transfer(1'b0, ADDR_BRIDGE, '0, 1'b1, result);
+    if (result.aborted || result.error || result.data != want)
+      fail($sformatf("BRIDGE reads %h (PSLVERR %0d) %s, expected %h", result.data, result.error, what, want));
+  endtask
+
+  task automatic bridge_transfer(input bit write, input logic [13:0] address, input logic [31:0] data,
+                                 input bit error);
+    apb_result_t result;
+    apb_transfer(write, address, data, 1'b1, result);
+    if (result.aborted || result.error != error)
+      fail($sformatf("%s of %h ends with PSLVERR %0d, expected %0d", write ? "write" : "read", address,
+                     result.error, error));
+  endtask
+
+  task automatic check_bridge_error();
+    bit read_wdata_high;
+    wait (!apb_busy);
+    apb_busy = 1'b1;
+    @(negedge apb_clk);
+    expect_bridge_error(1'b0, "before any refused transfer");
+
+    // set
+    bridge_transfer(1'b0, ADDR_UNMAPPED, '0, 1'b1);
+    expect_bridge_error(1'b1, "right after a read that ends with PSLVERR");
+
+    // held
+    bridge_transfer(1'b1, ADDR_ID, 32'h2, 1'b0);
+    expect_bridge_error(1'b1, "after a write of 2 to ID");
+    bridge_transfer(1'b1, reg_address(ADDR_STATUS, 0), 32'h2, 1'b0);
+    expect_bridge_error(1'b1, "after a write of 2 to STATUS 0");
+    bridge_transfer(1'b0, reg_address(ADDR_GAIN, 1), '0, 1'b0);
+    // reads drive random PWDATA, and the flag must survive one with bit 1 high
+    read_wdata_high = 1'b0;
+    for (int n = 0; n < 16 && !read_wdata_high; n++) begin
+      expect_bridge_error(1'b1, "after later transfers without PSLVERR");
+      read_wdata_high = apb_pwdata[1];
+    end
+    if (!read_wdata_high) fail("no BRIDGE read drove PWDATA bit 1 high");
+    expect_bridge_error(1'b1, "after a read that drove PWDATA bit 1 high");
+
+    // write 0 keeps
+    bridge_transfer(1'b1, ADDR_BRIDGE, 32'hFFFF_FFFD, 1'b0);
+    expect_bridge_error(1'b1, "after a write to BRIDGE with bit 1 low");
+
+    // write 1 clears
+    bridge_transfer(1'b1, ADDR_BRIDGE, 32'h2, 1'b0);
+    expect_bridge_error(1'b0, "after a write to BRIDGE with bit 1 high");
+    expect_bridge_error(1'b0, "after a write to BRIDGE with bit 1 high and a read");
+
+    // reset clears
+    bridge_transfer(1'b1, 14'h0300, 32'h1, 1'b1);
+    expect_bridge_error(1'b1, "right after a write that ends with PSLVERR");
+    random_phase(0.0);
+    hold_resets(1'b0, 1'b1, RESET_MIN);
+    expect_bridge_error(1'b0, "after a minimum APB reset");
+    apb_busy = 1'b0;
+  endtask
+
   task automatic run_apb_reset();
+    check_bridge_error();
     for (int kind = 0; kind < 3; kind++) apb_reset_probe(kind);
     for (int kind = 0; kind < 3; kind++) apb_reset_probe(kind);
     check_works("after the APB resets", 1'b0);

@@ -513,6 +513,14 @@ def identity_reads(case, earliest=0):
     case.read(reg.BRIDGE, earliest)
 
 
+def bridge_error_writes(case, earliest):
+    case.read(reg.BRIDGE, earliest)
+    case.write(reg.BRIDGE, FULL & ~reg.BRIDGE_ERROR, earliest)
+    case.read(reg.BRIDGE, earliest)
+    case.write(reg.BRIDGE, reg.BRIDGE_ERROR, earliest)
+    case.read(reg.BRIDGE, earliest)
+
+
 def case_workload(taps):
     case = Case("workload", taps, seed=101)
     gains = [0x400, 0x4C0]
@@ -715,6 +723,9 @@ def case_snapshot(taps):
     case.at(last + 1, lambda: case.read(snap[1], last))
     case.at(last + 2, lambda: case.read_snap_words(0, [0, 511], last))
     case.at(last + 3, lambda: case.read_snap_words(1, [0, 511], last))
+
+    # the refusals above left ERROR set, a write of 0 keeps it and a write of 1 clears it
+    case.at(last + 4, lambda: bridge_error_writes(case, last))
     return case
 
 
@@ -1046,7 +1057,8 @@ COVERS = {
     "delays": "delays 0, 1, 2, 3, 100, 254 and 255 written while idle, bubbles, "
               "switches at D = 100, slots unwritten since reset",
     "snapshot": "next-valid and marked captures on both branches, overlapping, "
-                "refused reads and arm while armed or capturing",
+                "refused reads and arm while armed or capturing, BRIDGE ERROR after them, "
+                "kept by a write of 0 and cleared by a write of 1",
     "loads": "a commit replacing a pending one, coefficient writes behind a load, "
              "both loads back to back, commits stepped through the binding window",
     "dsp_reset": "minimum dsp reset in mid-traffic, reset values, enable with the first "
