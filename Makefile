@@ -62,6 +62,7 @@ signoff-metal: base
 	status=0; \
 	signoff run signoff/ibadan_cfr_metal.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(METAL_SIGNOFF_OUT) | tee $(METAL_LOGS)/run.log || status=1; \
 	$(MAKE) --no-print-directory metal-masks > $(METAL_LOGS)/masks.log 2>&1 || { echo "FAIL  metal:masks  ($(METAL_LOGS)/masks.log)"; status=1; }; \
+	$(MAKE) --no-print-directory metal-flop-slack FLOP_PARASITICS=$(CURDIR)/$(METAL_SIGNOFF_OUT)/parasitics > $(METAL_LOGS)/flop_slack.log 2>&1 || { echo "FAIL  metal:flop_slack  ($(METAL_LOGS)/flop_slack.log)"; status=1; }; \
 	for entry in $(METAL_OWN_CHECKS); do \
 	  key=$${entry%%:*}; target=$${entry#*:}; \
 	  if $(MAKE) --no-print-directory $$target $(METAL_OWN_SETTINGS) > $(METAL_LOGS)/$$key.log 2>&1; then \

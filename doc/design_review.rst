@@ -186,3 +186,39 @@ named by their ``+test`` argument.
      - ``make check-gated-clocks`` in CI, with its two failing cases
        (``check-gated-clocks-case``). The two mutants still count as
        survivors in sign-off.
+   * - R17
+     - A flop that a metal change takes from the spares is a non-scan part
+       with its pins tied, and the chains pass it by. A revision that uses it
+       for a status bit leaves a register that no chain can load or observe,
+       so the faults around the new logic go untested while every check of
+       the revision passes.
+     - medium
+     - The change also builds a scan multiplexer from a spare AO22x1 and
+       INVx1 on ``scan_en`` and breaks a chain of the same clock domain next
+       to the flop to pass through it. The chains stay 16 within 5%.
+     - the scan shift simulation on release 1.2's final netlist, and
+       ``scan-shift-link-case``, which bypasses the new flop and must fail
+       on its chain (run r12)
+   * - R18
+     - The metal configuration's frozen check compares the revision with
+       whatever base the same build made. If the base rebuilt from main
+       differs from release 1.1 (a changed flow script, another synthesis of
+       the RTL), every check passes while the revision's metal no longer fits
+       the masks already made.
+     - high
+     - The base is built from the release commit's own files, taken from the
+       clone's history, and its GDS is held to a committed per-layer digest
+       of release 1.1's GDS before the change is applied.
+     - ``make base`` and the digest check on run r12, and
+       ``base-digest-case``, which moves one register by one site in a copy
+       of the base and must fail
+   * - R19
+     - The README and the release and trial records pointed at two tags and
+       a scratch branch that the repository does not hold, so a reader could
+       not find the trial's change, bench or record row.
+     - medium
+     - Releases are named by their commits on main, and what release 1.2
+       needs (change file, bench, record row) is on main. The trial records
+       say that their branch was not kept.
+     - ``make check-refs`` in CI, which resolves every commit, tag and branch
+       that the README and records name, and ``check-refs-case``

@@ -34,3 +34,22 @@ metal-masks:
 	grep -v '^same' $(FLOW_BUILD)/digest/masks.tsv
 
 .PHONY: metal-masks
+
+# slack of the flops that the change takes from the spares
+# A report for the run record, on sign-off's parasitics in both modes at SS and FF. Sign-off's own slack check covers every endpoint.
+FLOP_PARASITICS ?= $(CURDIR)/build/signoff/ibadan_cfr_metal/parasitics
+FLOP_NAMES = $(shell awk -F'\t' '$$2 == "flop" { print $$3 }' $(METAL_RESULTS)/eco_map.tsv)
+
+metal-flop-slack:
+	@test -n "$(FLOP_NAMES)" || { echo "FAIL flop slack: no flop in $(METAL_RESULTS)/eco_map.tsv"; exit 1; }
+	for mode in func shift; do \
+	  for corner in ss ff; do \
+	    FLOP_CORNER=$$corner FLOP_ODB=$(METAL_RESULTS)/6_final.odb FLOP_SDC=$(CURDIR)/constraints/$$mode.sdc \
+	      FLOP_SPEF=$(FLOP_PARASITICS)/$$(echo $$corner | tr a-z A-Z).spef FLOP_NAMES="$(FLOP_NAMES)" \
+	      openroad -no_splash -exit scripts/flop_slack.tcl > $(FLOW_BUILD)/flop_slack_$${mode}_$$corner.log; \
+	    grep -E '^(FAIL|[A-Z]+ (setup|hold))' $(FLOW_BUILD)/flop_slack_$${mode}_$$corner.log | sed "s/^/$$mode /"; \
+	    ! grep -q '^FAIL' $(FLOW_BUILD)/flop_slack_$${mode}_$$corner.log; \
+	  done; \
+	done
+
+.PHONY: metal-flop-slack

@@ -32,8 +32,9 @@ foreach inst [$block getInsts] {
     incr ties
   }
 }
-if {$ties != 7} {
-  utl::error FLW 921 "$ties metal-configurable tie cells found, 7 expected"
+# four version bits and BRIDGE[3:2], where release 1.1 also had BRIDGE[1]
+if {$ties != 6} {
+  utl::error FLW 921 "$ties metal-configurable tie cells found, 6 expected"
 }
 
 # named resets

@@ -216,8 +216,8 @@ foreach inst [$block getInsts] {
   incr field_ties
 }
 close $spares
-if {$field_ties != 7} {
-  utl::error FLW 930 "$field_ties metal-configurable tie cells found, 7 expected"
+if {$field_ties != 6} {
+  utl::error FLW 930 "$field_ties metal-configurable tie cells found, 6 expected"
 }
 
 set spare_count [expr {$cluster_count * [llength $cluster_cells] / 2 + 2 * $field_ties}]
