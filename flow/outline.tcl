@@ -54,4 +54,11 @@ foreach name {rst apb_rst} {
     utl::error FLW 923 "net $name has no driver"
   }
   $driver setDoNotTouch 1
+
+  # repair_design cannot put a buffer ahead of a dont-touch pin and stops (RSZ-3006), so the driver's input net is held as synthesis left it
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      [$iterm getNet] setDoNotTouch 1
+    }
+  }
 }
