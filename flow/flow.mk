@@ -55,7 +55,8 @@ $(ECO_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.gds flow/eco_hold.tcl flow/e
 	  $(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=6_0_eco run
 	ECO_ODB=$(ECO_RESULTS)/6_1_fill.odb ECO_SPEF=$(FLOW_RESULTS)/6_final.spef ECO_SDC=$(CURDIR)/constraints/func.sdc ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 	  $(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/eco_setup.tcl RUN_LOG_NAME_STEM=6_0_eco_setup run
-	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	$(ORFS) FLOW_VARIANT=eco do-6_report
+	$(ORFS) FLOW_VARIANT=eco do-gds
 
 # floorplan and scan targets
 PLATFORM_LEF = $(FLOW_HOME)/platforms/asap7/lef

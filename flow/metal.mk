@@ -1,5 +1,5 @@
 # metal-only revision on the release 1.1 base
-# The change file is applied to the base that make base built from the release commit, and only once that base's GDS equals the release's layer digest. The revision's views come from the same report and GDS steps as the hold ECO's. The changed RTL is synthesised on its own in METAL_SYNTH for sign-off's equivalence check.
+# The change file is applied to the base that make base built from the release commit, and only once that base's GDS equals the release's layer digest. The revision's views come from the same report and GDS steps as the hold ECO's, run one after the other, because under make -j the GDS step would start before the report has written its DEF. The changed RTL is synthesised on its own in METAL_SYNTH for sign-off's equivalence check.
 METAL_CHANGE ?= eco/release_1_2/change.tcl
 METAL_BASE ?= $(BASE_RESULTS)
 METAL_RESULTS = $(FLOW_BUILD)/results/asap7/ibadan_cfr/metal
@@ -21,7 +21,8 @@ $(METAL_RESULTS)/6_final.gds: flow/eco_metal.tcl $(METAL_CHANGE) $(METAL_DIGEST_
 	cp $(METAL_BASE)/chains.tsv $(METAL_BASE)/chains_summary.tsv $(METAL_BASE)/slice_slots.tsv $(METAL_BASE)/spares.tsv $(METAL_RESULTS)/
 	ECO_ODB=$(METAL_BASE)/6_final.odb ECO_CHANGE=$(abspath $(METAL_CHANGE)) \
 	  $(ORFS) FLOW_VARIANT=metal RUN_SCRIPT=$(CURDIR)/flow/eco_metal.tcl RUN_LOG_NAME_STEM=6_0_eco_metal run
-	$(ORFS) FLOW_VARIANT=metal do-6_report do-gds
+	$(ORFS) FLOW_VARIANT=metal do-6_report
+	$(ORFS) FLOW_VARIANT=metal do-gds
 
 metal-synth:
 	$(MAKE) --no-print-directory synth FLOW_BUILD=$(METAL_SYNTH)
