@@ -4,8 +4,9 @@ BASE_COMMIT = 8f5d4b9c9291a9ae85aa9aa0549f54d4c08dca66
 BASE_TREE = $(CURDIR)/build/base
 BASE_RESULTS = $(BASE_TREE)/build/flow/results/asap7/ibadan_cfr/eco
 
-# The release tree's make gets none of this make's variables, so a setting given here cannot change the base.
-BASE_MAKE = env -u MAKEFLAGS -u MFLAGS GIT_DIR=$(CURDIR)/.git $(MAKE) --no-print-directory -C $(BASE_TREE)
+# The release tree's make gets none of this make's variables, so a setting given here cannot change the base. make also exports command-line variables to the environment, so those are taken out too.
+BASE_MAKE = env -u MAKEFLAGS -u MFLAGS $(addprefix -u ,$(foreach setting,$(MAKEOVERRIDES),$(firstword $(subst =, ,$(setting))))) \
+  GIT_DIR=$(CURDIR)/.git $(MAKE) --no-print-directory -C $(BASE_TREE)
 
 .PHONY: base-tree base
 base-tree:
@@ -17,6 +18,7 @@ base-tree:
 	  echo $(BASE_COMMIT) > $(BASE_TREE)/.base_commit && \
 	  echo "base-tree: release 1.1 sources of $(BASE_COMMIT) in $(BASE_TREE)"; \
 	fi
+	@git archive $(BASE_COMMIT) | tar -d -C $(BASE_TREE) || { echo "base-tree: $(BASE_TREE) differs from $(BASE_COMMIT)"; exit 1; }
 
 base: base-tree
 	$(BASE_MAKE) eco
