@@ -15,3 +15,19 @@ ibadan_cfr,setup_slack_ns,0.018303
 ibadan_cfr,synth_cells,47537
 ibadan_cfr,timed_endpoints,21893
 ibadan_cfr,wire_length_um,259973
+ibadan_cfr-metal,bench_latency_cycles,12
+ibadan_cfr-metal,bench_throughput_pct,100
+ibadan_cfr-metal,cell_area_um2,6763.57
+ibadan_cfr-metal,core_area_um2,17333.6
+ibadan_cfr-metal,die_area_um2,17923.4
+ibadan_cfr-metal,die_aspect,1.6
+ibadan_cfr-metal,excepted_endpoints,164
+ibadan_cfr-metal,exceptions,10
+ibadan_cfr-metal,hold_slack_ns,0.017234
+ibadan_cfr-metal,max_delays_ns,1
+ibadan_cfr-metal,period_ns,1.085
+ibadan_cfr-metal,power_mw,43.7013
+ibadan_cfr-metal,setup_slack_ns,0.018319
+ibadan_cfr-metal,synth_cells,47517
+ibadan_cfr-metal,timed_endpoints,21895
+ibadan_cfr-metal,wire_length_um,260413
