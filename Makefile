@@ -42,10 +42,10 @@ SIGNOFF_RECORD ?=
 .PHONY: signoff-base signoff-metal
 signoff: signoff-base signoff-metal
 
-# The base's view check reads release 1.0's LEF from this clone's history.
+# The base's view check reads release 1.0's LEF from this clone's history. Release 1.1's SDC writer lists the RAMs' derates in the order of their addresses, so its sign-off runs with address randomisation off (setarch -R), under which the SDC equals the committed one.
 signoff-base: base
 	mkdir -p build/signoff
-	$(BASE_MAKE) signoff HANDOFF_RELEASE_LEF=$(HANDOFF_RELEASE_LEF) 2>&1 | tee build/signoff/base.log | grep -E '^(SIGNOFF|PASS|OPEN|FAIL) '
+	setarch -R $(BASE_MAKE) signoff HANDOFF_RELEASE_LEF=$(HANDOFF_RELEASE_LEF) 2>&1 | tee build/signoff/base.log | grep -E '^(SIGNOFF|PASS|OPEN|FAIL) '
 
 METAL_SIGNOFF_OUT = build/signoff/ibadan_cfr_metal
 METAL_LOGS = build/signoff/metal
