@@ -433,6 +433,12 @@ shifted in.
      - none
      - not inverted
 
+In release 1.2 (r12) chain 0 holds 258 flops: 84 on ``apb_clk``, one of them
+the spare flop ``spare_31_flop`` between ``u_bridge.req_addr_held[10]`` and
+``u_apb_regs.apb_pready``, then the same 174 on ``dsp_clk``. Its
+``scan_out[0]`` is therefore not inverted against ``scan_in[0]``. The other
+chains are unchanged.
+
 The lockup latch is clocked by ``apb_clk`` and is open while that clock is
 low, so it holds the bit for half a cycle against the difference of the two
 trees. The chain order is not a hand-off view of its own and is traced from
@@ -717,10 +723,11 @@ flop that a change uses must be connected to a clock net by the change. Their
 names begin with ``spare_``, and ``flow/spares.tcl`` writes the list with
 each cluster's unit to ``spares.tsv`` beside the results.
 
-The version field of ID (bits 7 to 4) and BRIDGE bits 3 to 1 come from tie
-cells with a spare TIEHIx1 and TIELOx1 beside each, so a revision sets a bit
-by moving one connection. Release 1.1 reads version 2. The reset nets ``rst``
-and ``apb_rst`` keep their names in the netlist.
+The version field of ID (bits 7 to 4) and the spare bits of BRIDGE come from
+tie cells with a spare TIEHIx1 and TIELOx1 beside each, so a revision sets a
+bit by moving one connection. Release 1.1 reads version 2 and release 1.2
+version 3. The reset nets ``rst`` and ``apb_rst`` keep their names in the
+netlist.
 
 A metal-only change is written as netlist edits (``flow/eco_metal.tcl`` gives
 the form) and built with ``make eco-metal METAL_CHANGE=file``. The stage maps
@@ -730,6 +737,15 @@ nets and writes the ``metal`` variant's GDS and views.
 with its ``[frozen]`` table: ports, pins, pin order, outline, placement and
 every base-layer cell unchanged, with the spares excepted. A new instance of
 the same outline and pins therefore needs new metal and via masks only.
+
+Release 1.2 is such a revision of release 1.1. Its front-end layers and V0
+are release 1.1's, and M1 to M5 and V1 to V4 change (Ibadan-CFR release 1.2,
+Masks). Its LEF, slice plan and slots are release 1.1's, and its Liberty and
+SDC files are in ``handoff/release_1_2/``. The new flop adds an 85th
+``apb_clk`` clock pin, 297.1 ps late at SS, and the APB ports' reference pin
+in the delivered SDC moves to ``u_bridge.req_addr_held[2]``. The other figures in
+this document are release 1.1's (r11). Release 1.2's sign-off figures against
+them are in ``runs/r12_release_1_2.rst``.
 
 Hand-off views
 --------------

@@ -47,8 +47,10 @@ Views
 
 The small views are committed under ``handoff/`` and held to the build by
 sign-off's ``rebuilt`` check. The larger ones are built by ``make handoff``.
-The GDS carries the time of its writing, so its checksum differs from build
-to build. The others repeat exactly.
+The GDS and the SPEF carry the time of their writing, so their checksums
+differ from build to build. Run r12 rebuilt this release and found its SPEF
+equal apart from the date line and its GDS equal on every layer. The others
+repeat exactly.
 
 .. list-table::
    :header-rows: 1

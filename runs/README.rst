@@ -5,10 +5,12 @@ Each row is one run of the flow on the full design. WNS and TNS are setup at
 SS with 5% OCV and 35 ps uncertainty (ideal clocks before the tree), hold is at
 FF, and area is the standard-cell area reported by the flow at that stage.
 Figures that rest on the RAM macros' typical-only views are estimates.
-``signoff.csv`` holds the main figures of r11 and is written by
+``signoff.csv`` holds the main figures of r11 (``ibadan_cfr``) and of r12
+(``ibadan_cfr-metal``) and is written by
 ``make signoff SIGNOFF_RECORD=--record``; signoff's ``record`` check compares
 later runs with it. A release is named by its commit on main, since the
-repository keeps no tags: release 1.0 is 2ee8639 and release 1.1 is 8f5d4b9.
+repository keeps no tags: release 1.0 is 2ee8639, release 1.1 is 8f5d4b9 and
+release 1.2 is ed3d106.
 
 .. list-table::
    :header-rows: 1
@@ -200,4 +202,41 @@ repository keeps no tags: release 1.0 is 2ee8639 and release 1.1 is 8f5d4b9.
      - 0
      - 0
      - 56,536
+     - 6,764 (cells)
+   * - r12 base
+     - 8f5d4b9 (release 1.1's files from history), a clean clone of main
+       at 641bb63
+     - 4
+     - release 1.1's flow to its ECO database, byte-identical to r11's, 0 of
+       43 layers off its digest; release 1.1's sign-off at its record,
+       SIGNOFF PASS
+     - +18.3 (met)
+     - 0
+     - +17.7 func FF, +17.7 shift FF
+     - 0
+     - 0
+     - 56,536
+     - 6,764 (cells)
+   * - r12
+     - fad0e2b (RTL 263d376, change ``eco/release_1_2/change.tcl``)
+     - 4
+     - metal revision of the r12 base: 13 spares, 27 nets, GDS; sign-off
+       with ``--record``, own checks pass
+     - +18.3 (met)
+     - 0
+     - +17.7 func FF, +17.2 shift FF
+     - 0
+     - 0
+     - 56,536 (13 spares used)
+     - 6,764 (cells)
+   * - release 1.2
+     - ed3d106, the r12 clone
+     - 4
+     - ``signoff run --release`` on the r12 revision, SIGNOFF PASS
+     - +18.3 (met)
+     - 0
+     - +17.7 func FF, +17.2 shift FF
+     - 0
+     - 0
+     - 56,536 (13 spares used)
      - 6,764 (cells)
