@@ -42,10 +42,36 @@ SIGNOFF_RECORD ?=
 .PHONY: signoff-base signoff-metal
 signoff: signoff-base signoff-metal
 
-# The base's view check reads release 1.0's LEF from this clone's history. Release 1.1's SDC writer lists the RAMs' derates in the order of their addresses, so its sign-off runs with address randomisation off (setarch -R), under which the SDC equals the committed one.
+# The base's view check reads release 1.0's LEF from this clone's history.
+# Release 1.1's own SDC writer lists the RAMs' derates in an order that changes from run to run, so its sign-off can fail rebuilt on func.sdc and shift.sdc alone. That failure counts as open only while a base:rebuilt row stands in signoff/pending and base-sdc-content finds both files equal but for that order.
+BASE_SIGNOFF_LOG = $(BASE_TREE)/build/signoff/run.log
+
 signoff-base: base
 	mkdir -p build/signoff
-	setarch -R $(BASE_MAKE) signoff HANDOFF_RELEASE_LEF=$(HANDOFF_RELEASE_LEF) 2>&1 | tee build/signoff/base.log | grep -E '^(SIGNOFF|PASS|OPEN|FAIL) '
+	status=0; \
+	$(BASE_MAKE) signoff HANDOFF_RELEASE_LEF=$(HANDOFF_RELEASE_LEF) > build/signoff/base.log 2>&1 || status=1; \
+	grep -E '^(SIGNOFF|PASS|OPEN|FAIL) ' build/signoff/base.log || true; \
+	if [ $$status != 0 ] && grep -q '^SIGNOFF FAIL ibadan_cfr (not signed off): [0-9]* passed; failed: rebuilt;' $(BASE_SIGNOFF_LOG) \
+	  && ! grep -E '^ +fail ' $(BASE_SIGNOFF_LOG) | grep -vqE 'fail handoff/(func|shift)\.sdc: differs from build/handoff/(func|shift)\.sdc' \
+	  && ! grep -q '^FAIL' $(BASE_TREE)/build/signoff/own.log \
+	  && grep -q '^base:rebuilt ' signoff/pending && $(MAKE) --no-print-directory base-sdc-content; then \
+	  echo "OPEN  base:rebuilt  (signoff/pending)"; status=0; \
+	fi; \
+	exit $$status
+
+# base SDC against release 1.1's, but for the order of the library-cell derates
+base-sdc-content:
+	for mode in func shift; do python3 scripts/sdc_content.py $(BASE_TREE)/handoff/$$mode.sdc $(BASE_TREE)/build/handoff/$$mode.sdc || exit 1; done
+
+# The case drops the late derate of one RAM from a copy of the built func.sdc, so the comparison must fail.
+base-sdc-content-case:
+	mkdir -p build/digest
+	grep -v -- '-late 1.1000 \[get_lib_cells {fakeram_256x64' $(BASE_TREE)/build/handoff/func.sdc > build/digest/func_dropped.sdc
+	! python3 scripts/sdc_content.py $(BASE_TREE)/handoff/func.sdc build/digest/func_dropped.sdc > build/digest/func_dropped.log
+	grep -q '^SDC FAIL: .*library-cell derates differ: 2 missing, 0 added' build/digest/func_dropped.log
+	@echo "the SDC content check fails with a RAM derate dropped, as it must"
+
+.PHONY: base-sdc-content base-sdc-content-case
 
 METAL_SIGNOFF_OUT = build/signoff/ibadan_cfr_metal
 METAL_LOGS = build/signoff/metal

@@ -246,10 +246,9 @@ handoff-ss handoff-ff: handoff-%: $(HANDOFF_INPUTS)
 	$(HANDOFF) HANDOFF_SDC=$(FUNC_SDC_FILE) HANDOFF_CORNER=$* HANDOFF_FF_ARRIVAL=$(HANDOFF_FF_ARRIVAL) openroad -no_splash -exit flow/handoff.tcl
 
 # SDC of each mode with the port budgets' reference pins written out
-# write_sdc lists the RAMs' derates in the order of their addresses, so it runs with address randomisation off (setarch -R) to write the same file every time.
 handoff-func handoff-shift: handoff-%: $(HANDOFF_INPUTS)
 	mkdir -p $(HANDOFF_DIR)
-	$(HANDOFF) HANDOFF_SDC=$(CURDIR)/constraints/$*.sdc HANDOFF_OUT=$(HANDOFF_DIR)/$*.sdc setarch -R openroad -no_splash -exit scripts/handoff_sdc.tcl
+	$(HANDOFF) HANDOFF_SDC=$(CURDIR)/constraints/$*.sdc HANDOFF_OUT=$(HANDOFF_DIR)/$*.sdc openroad -no_splash -exit scripts/handoff_sdc.tcl
 
 # views against sign-off
 # Sign-off's per-corner parasitics are read from HANDOFF_PARASITICS, the views from HANDOFF_DIR and the database from ECO_RESULTS.
