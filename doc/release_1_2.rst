@@ -1,8 +1,8 @@
 Ibadan-CFR release 1.2
 ======================
 
-Release 1.2 of ``ibadan_cfr`` is commit ed3d106 on main
-(ed3d10627945f7c1437eb1868554f8bcb1e60c1e). It is a metal-only revision of
+Release 1.2 of ``ibadan_cfr`` is commit 95e5e61 on main
+(95e5e6138b73615ddcb54279544aaf8523f669f0). It is a metal-only revision of
 release 1.1 (commit 8f5d4b9): a radio chip that already has release 1.1's
 masks takes it by renewing the nine metal and via masks listed below. The
 outline, pins and LEF are release 1.1's. ID reads version 3, and BRIDGE[1]
@@ -14,19 +14,25 @@ The revision is made on release 1.1's base, which ``make base`` builds from
 the release commit's own files in the clone's history, and only after the
 base's GDS has matched the release's per-layer digest on all 43 layers.
 ``make eco-metal`` then applies ``eco/release_1_2/change.tcl`` to it. Both
-configurations were signed off on run r12, a clean clone of main on 8
-threads (record ``runs/r12_release_1_2.rst``):
+configurations were run on r12, a clean clone of main on 8 threads (record
+``runs/r12_release_1_2.rst``). ``signoff run signoff/ibadan_cfr_metal.toml
+--release`` gave:
 
 .. code-block:: text
 
-   SIGNOFF PASS ibadan_cfr: 29 passed; not applicable: lock, frozen, antenna, levels, faults
    SIGNOFF PASS ibadan_cfr-metal: 30 passed; not applicable: lock, antenna, levels, faults
 
-The first line is release 1.1's own configuration, run in ``build/base`` at
-its record with release 1.1's bench. The second is
-``signoff run signoff/ibadan_cfr_metal.toml --release``. The lock was
-compared in the working checkout (``signoff lock``: LOCK PASS), because a
-clone has no copy of the locked limits beside it.
+Release 1.1's own configuration ``ibadan_cfr``, run by its own Makefile in
+``build/base`` with release 1.1's bench, passed every check at its record but
+one. Its ``rebuilt`` check failed on ``func.sdc`` and ``shift.sdc`` in three
+of the four r12 runs, because release 1.1's SDC writer lists the six derate
+lines of the RAMs in an order that changes from run to run. Every line of both
+files equals the committed ones but for that order (``make
+base-sdc-content``). This stands open in ``signoff/pending`` as
+``base:rebuilt``, since release 1.1's commit cannot take the writer's fix.
+Release 1.2's writer orders the lines, and reproduced the committed release
+1.2 files. The lock was compared in the working checkout (``signoff lock``:
+LOCK PASS), because a clone has no copy of the locked limits beside it.
 
 Changes from release 1.1
 ------------------------
@@ -214,7 +220,7 @@ four-state reset simulation on the final netlist, slice placement,
 utilisation and chains on the routed block, the clock report, the SLVT
 share, the view check with its failing cases, the spare report with the case
 that unties a free spare, and the ``scan_en`` report at SS and FF. Release
-1.1's configuration and own checks passed on the rebuilt base.
+1.1's own checks passed on the rebuilt base in every run.
 
 Known weaknesses
 ----------------
@@ -227,6 +233,8 @@ Known weaknesses
   clear that ignores PENABLE, because PREADY is high only in an access phase
   under APB, and a clear that wins over the set, because no transfer both
   sets and clears the flag.
+* Release 1.1's configuration does not give SIGNOFF PASS on every run of
+  the rebuilt base, because of the SDC line order described above.
 * The change's cells are up to 31.5 um from their centroids, because the
   nearest clusters hold only one or two cells of a kind. The APB paths have
   over 4 ns of setup slack, so the distance costs nothing but wire.

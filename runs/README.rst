@@ -10,7 +10,7 @@ Figures that rest on the RAM macros' typical-only views are estimates.
 ``make signoff SIGNOFF_RECORD=--record``; signoff's ``record`` check compares
 later runs with it. A release is named by its commit on main, since the
 repository keeps no tags: release 1.0 is 2ee8639, release 1.1 is 8f5d4b9 and
-release 1.2 is ed3d106.
+release 1.2 is 95e5e61.
 
 .. list-table::
    :header-rows: 1
@@ -208,8 +208,9 @@ release 1.2 is ed3d106.
        at 641bb63
      - 4
      - release 1.1's flow to its ECO database, byte-identical to r11's, 0 of
-       43 layers off its digest; release 1.1's sign-off at its record,
-       SIGNOFF PASS
+       43 layers off its digest; release 1.1's sign-off at its record passes
+       every check but ``rebuilt`` of its SDC line order (open,
+       ``base:rebuilt``)
      - +18.3 (met)
      - 0
      - +17.7 func FF, +17.7 shift FF
@@ -230,7 +231,7 @@ release 1.2 is ed3d106.
      - 56,536 (13 spares used)
      - 6,764 (cells)
    * - release 1.2
-     - ed3d106, the r12 clone
+     - 95e5e61, the r12 clone
      - 4
      - ``signoff run --release`` on the r12 revision, SIGNOFF PASS
      - +18.3 (met)

@@ -33,11 +33,17 @@ so no later commit of main changed them.
      - release 1.1's sign-off at its record: ``rebuilt`` failed on the
        order of six derate lines in both SDC files
    * - ``make signoff-base``
-     - ed3d106 (SDC written with address randomisation off)
-     - release 1.1's sign-off at its record, and its own checks
+     - ed3d106 (base sign-off with address randomisation off)
+     - ``rebuilt`` failed again on the same order, and every own check
+       passed
+   * - ``make signoff-base``
+     - 95e5e61 (the failure counted open under ``base:rebuilt``)
+     - ``rebuilt`` failed on the same order and was counted open; every other
+       check and every own check passed
    * - ``signoff run signoff/ibadan_cfr_metal.toml --release``
-     - 1d71056 (views and record row committed), then ed3d106
-     - the release run of release 1.2
+     - 1d71056 (views and record row committed), ed3d106, then 95e5e61
+       (SDC writer ordering the derates)
+     - the release run of release 1.2, SIGNOFF PASS each time
 
 The base
 --------
@@ -64,23 +70,36 @@ draws, from the well to M2:
    move cell: one SDFHx1_ASAP7_75t_L moved from r0 *1 84.564,22.14 to r0 *1 84.618,22.14
    FAIL digest: 20 of 43 layers differ from handoff/release_1_1/layer_digest.tsv
 
-Release 1.1's configuration, run by its own Makefile in ``build/base``,
-failed once on its committed SDC and then passed:
+Release 1.1's configuration, run by its own Makefile in ``build/base`` at
+its record, failed on its committed SDC files:
 
 .. code-block:: text
 
    FAIL  rebuilt      5 of 7 items passed
            fail handoff/func.sdc: differs from build/handoff/func.sdc
            fail handoff/shift.sdc: differs from build/handoff/shift.sdc
-   SIGNOFF PASS ibadan_cfr: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+   SIGNOFF FAIL ibadan_cfr (not signed off): 28 passed; failed: rebuilt; not applicable: lock, frozen, antenna, levels, faults
 
 The two SDC files differed only in the order of the six ``set_timing_derate``
-lines of the RAMs, which ``write_sdc`` lists in the order of their addresses.
-The first base run had written them in the committed order. With address
-randomisation off (``setarch -R``) the writer gave the committed order for
-both modes of the base and of the revision in every run tried, so the base's
-sign-off and the project's ``handoff-func`` and ``handoff-shift`` steps now
-run that way. Release 1.1's own script is unchanged.
+lines of the RAMs, which ``write_sdc`` lists in the order of the cells'
+addresses, so the order is a rotation that changes from run to run. The first
+base run had written them in the committed order. Three fixes were tried:
+
+* A plain rerun: the order came out rotated.
+* Address randomisation off (``setarch -R``): five standalone runs of the
+  writer gave the committed order, but the next sign-off of the base, where
+  the environment differs, gave the rotation again.
+* A writer that puts the block back in the order in which the libraries were
+  read: ``scripts/handoff_sdc.tcl`` of main now does this. It turned the
+  base's rotated ``func.sdc`` into release 1.1's file, and it reproduced
+  release 1.2's committed files. Release 1.1's commit cannot take it, since
+  the base must be built by that commit's own scripts.
+
+The item therefore stands open as ``base:rebuilt`` in ``signoff/pending``.
+``make base-sdc-content`` stands in for it: every line of the two files
+equals the committed ones but for the order of the derates, and its case,
+with one RAM derate dropped, fails as it must. Apart from this item the base
+passed every check at its record, and every own check.
 
 The revision
 ------------
@@ -230,12 +249,11 @@ Setup in ``func`` at SS moved from +18.303 to +18.319 ps and hold in
 Not checked
 -----------
 
-* The metal variant's GDS step failed once under ``make -j2``, the base's
-  first sign-off recorded instead of comparing, and its second failed on the
-  order of the SDC's derate lines. The three causes are fixed in the
-  Makefiles, but no single ``make signoff`` from a fresh clone has run with
-  the fixes.
-* Address randomisation off made the SDC writer repeat the committed order
-  in five runs. No run proves that it always will.
+* The metal variant's GDS step failed once under ``make -j2``, and the
+  base's first sign-off recorded instead of comparing. Both causes are fixed
+  in the Makefiles, but no single ``make signoff`` from a fresh clone has run
+  with the fixes.
+* Release 1.1's configuration stays open on ``rebuilt`` of its SDC order,
+  as described above.
 * No mutant of sign-off's draw lands in the new logic (hand-written mutants
   are in the release notes).

@@ -11,22 +11,28 @@ live in two 64x28 RAMs, the delay lines in two 128x64 register files and
 release 1.1 on, the base layers carry 72 clusters of spare cells and the ID
 version field comes from tie cells, so a later fix can be made in metal alone.
 
-**Status: release 1.2 is signed off.** Release 1.2 is commit ed3d106 on main
-(run r12, `doc/release_1_2.rst`). It is a metal-only revision of release 1.1:
-ID reads version 3 and BRIDGE[1] is ERROR, a sticky flag that a refused APB
+**Status: release 1.2 is signed off; release 1.1's configuration on the
+rebuilt base has one open item.** Release 1.2 is commit 95e5e61 on main (run
+r12, `doc/release_1_2.rst`). It is a metal-only revision of release 1.1: ID
+reads version 3 and BRIDGE[1] is ERROR, a sticky flag that a refused APB
 transfer sets and a write of 1 clears. It takes 13 of the 1,022 spare cells,
 puts its new flop on scan chain 0 behind a spare scan multiplexer, and changes
 nine masks (M1 to M5 and V1 to V4). Main's RTL, model and bench are those of
 release 1.2. `make signoff` builds release 1.1's base from the release
 commit's files in the clone's history (`make base`), holds its GDS to release
-1.1's per-layer digest, applies `eco/release_1_2/change.tcl` and signs off
-both configurations: release 1.1's own `ibadan_cfr` in `build/base`, at its
-record with its own bench, and `ibadan_cfr-metal` for release 1.2. Both gave
-SIGNOFF PASS on r12, `signoff run --release` passed on the revision, and every
-own check passed on both. Nothing is open: `signoff/pending` is empty. The
-r12 clone ran the base and the revision as separate make steps after three
-Makefile fixes, so no single `make signoff` from a fresh clone has run with
-the final Makefiles (`runs/r12_release_1_2.rst`).
+1.1's per-layer digest (all 43 layers equal on r12), applies
+`eco/release_1_2/change.tcl` and runs both configurations. `ibadan_cfr-metal`
+(release 1.2) gave SIGNOFF PASS with `signoff run --release`, and every own
+check passed on it. Release 1.1's own `ibadan_cfr`, run in `build/base` at its
+record with its own bench, passed every check and own check except `rebuilt`
+on its two SDC files in three of the four r12 runs. Release 1.1's SDC writer
+lists six RAM derate lines in an order that changes from run to run, the files
+are equal but for that order (`make base-sdc-content`), and the item stands in
+`signoff/pending` as `base:rebuilt`, because release 1.1's commit cannot take
+the fix that release 1.2's writer has. The r12 clone ran the base and the
+revision as separate make steps while two Makefile faults were fixed, so no
+single `make signoff` from a fresh clone has run with the final Makefiles
+(`runs/r12_release_1_2.rst`).
 
 Releases are named by their commits on main, since the repository keeps no
 tags: release 1.1 is 8f5d4b9 (`doc/release_1_1.rst`) and release 1.0 is
@@ -101,9 +107,8 @@ with temporary obstructions. The spare report's distance limit (50 um) was
 set after a first limit of 30 um was missed. The base is taken from the
 clone's history, so a clone must hold commit 8f5d4b9 (a shallow clone is
 deepened from its origin first). `write_sdc` lists the RAMs' derates in the
-order of their addresses, so the SDC views are written with address
-randomisation off, which repeated the committed files in every run tried but
-is not proved to always do so.
+order of their addresses, so `scripts/handoff_sdc.tcl` puts them back in the
+order in which the libraries were read.
 
 ## Layout of the repository
 
@@ -162,7 +167,8 @@ failing cases, and the reference check of the records with its failing case.
 | `make spare-report` | the spares on the final database: used and free counts, every free one present and tied, and the distance from every register to the nearest free spare flop and gate (with `spare-report-case` and `spare-report-untied-case`, which must fail) |
 | `make scan-en-report` | the worst `scan_en` setup and hold path in `shift` at `SCAN_EN_CORNER` (with `scan-en-report-case`, which must fail) |
 | `make check-refs` | every commit, tag and branch named in the README, `runs/` and `doc/` against the clone (with `check-refs-case`, which must fail) |
-| `make signoff` | `signoff-base`: release 1.1's own `make signoff` in `build/base` (its flow, views, sign-off at its record and its own checks); `signoff-metal`: the revision, its views, `signoff run signoff/ibadan_cfr_metal.toml`, the mask list, the new flop's slack, and the own checks on the revision (scan shift with its two failing cases, four-state reset, final layout, clock report, SLVT share, view check, spare report with its untied case, `scan_en` at SS and FF). `make -j2 signoff` runs the two side by side |
+| `make base-sdc-content` | the base's SDC files against release 1.1's, line by line but for the order of the library-cell derates (with `base-sdc-content-case`, which must fail) |
+| `make signoff` | `signoff-base`: release 1.1's own `make signoff` in `build/base` (its flow, views, sign-off at its record and its own checks), where a `rebuilt` failure on the SDC files alone counts as open while `base:rebuilt` stands in `signoff/pending` and `base-sdc-content` passes; `signoff-metal`: the revision, its views, `signoff run signoff/ibadan_cfr_metal.toml`, the mask list, the new flop's slack, and the own checks on the revision (scan shift with its two failing cases, four-state reset, final layout, clock report, SLVT share, view check, spare report with its untied case, `scan_en` at SS and FF). `make -j2 signoff` runs the two side by side |
 
 A whole `make signoff` from a clean checkout takes about 2 h 30 min on 8
 threads: about 1 h 50 min for the base to its ECO database, then the base's
