@@ -43,39 +43,47 @@ SIGNOFF_RECORD ?=
 signoff: signoff-base signoff-metal
 
 # The base's view check reads release 1.0's LEF from this clone's history.
-# Release 1.1's own SDC writer lists the RAMs' derates in an order that changes from run to run, so its sign-off can fail rebuilt on func.sdc and shift.sdc alone. That failure counts as open only while a base:rebuilt row stands in signoff/pending and base-sdc-content finds both files equal but for that order.
-BASE_SIGNOFF_LOG = $(BASE_TREE)/build/signoff/run.log
+# Release 1.1's own SDC writer lists the RAMs' derates in the order of their addresses, which changes from run to run, so its rebuilt check passed or failed by chance. The base's SDC views are therefore written by this tree's writer, which keeps the libraries' reading order, from the base's own database and constraints, and the release's sign-off then runs with its SDC step left out (HANDOFF_PARTS names its other views). No mask, netlist or other view of the base is touched.
+BASE_HANDOFF = $(BASE_TREE)/build/handoff
+BASE_SDC_WRITER = HANDOFF_ODB=$(BASE_RESULTS)/6_final.odb HANDOFF_SPEF=$(BASE_RESULTS)/6_final.spef openroad -no_splash -exit scripts/handoff_sdc.tcl
 
 signoff-base: base
-	mkdir -p build/signoff
+	mkdir -p build/signoff $(BASE_HANDOFF)
 	status=0; \
-	$(BASE_MAKE) signoff HANDOFF_RELEASE_LEF=$(HANDOFF_RELEASE_LEF) > build/signoff/base.log 2>&1 || status=1; \
+	{ for mode in func shift; do \
+	    HANDOFF_SDC=$(BASE_TREE)/constraints/$$mode.sdc HANDOFF_OUT=$(BASE_HANDOFF)/$$mode.sdc $(BASE_SDC_WRITER) || exit 1; \
+	  done && \
+	  $(BASE_MAKE) signoff HANDOFF_PARTS="handoff-ss handoff-ff" HANDOFF_RELEASE_LEF=$(HANDOFF_RELEASE_LEF); } > build/signoff/base.log 2>&1 || status=1; \
 	grep -E '^(SIGNOFF|PASS|OPEN|FAIL) ' build/signoff/base.log || true; \
-	if [ $$status != 0 ] && grep -q '^SIGNOFF FAIL ibadan_cfr (not signed off): [0-9]* passed; failed: rebuilt;' $(BASE_SIGNOFF_LOG) \
-	  && ! grep -E '^ +fail ' $(BASE_SIGNOFF_LOG) | grep -vqE 'fail handoff/(func|shift)\.sdc: differs from build/handoff/(func|shift)\.sdc' \
-	  && ! grep -q '^FAIL' $(BASE_TREE)/build/signoff/own.log \
-	  && grep -q '^base:rebuilt ' signoff/pending && $(MAKE) --no-print-directory base-sdc-content; then \
-	  echo "OPEN  base:rebuilt  (signoff/pending)"; status=0; \
-	fi; \
+	if { $(MAKE) --no-print-directory base-sdc-repeat && $(MAKE) --no-print-directory base-sdc-repeat-case; } > build/signoff/base_sdc_repeat.log 2>&1; then echo "PASS  base:sdc_repeat"; \
+	else echo "FAIL  base:sdc_repeat  (build/signoff/base_sdc_repeat.log)"; status=1; fi; \
 	exit $$status
 
-# base SDC against release 1.1's, but for the order of the library-cell derates
-base-sdc-content:
-	for mode in func shift; do python3 scripts/sdc_content.py $(BASE_TREE)/handoff/$$mode.sdc $(BASE_TREE)/build/handoff/$$mode.sdc || exit 1; done
+# the writer three times on the base's database, each SDC byte-identical to release 1.1's committed file
+BASE_SDC_RUNS = $(foreach run,1 2 3,$(foreach mode,func shift,build/digest/sdc_$(run)/$(mode).sdc))
 
-# The case drops the late derate of one RAM from a copy of the built func.sdc, so the comparison must fail.
-base-sdc-content-case:
-	mkdir -p build/digest
-	grep -v -- '-late 1.1000 \[get_lib_cells {fakeram_256x64' $(BASE_TREE)/build/handoff/func.sdc > build/digest/func_dropped.sdc
-	! python3 scripts/sdc_content.py $(BASE_TREE)/handoff/func.sdc build/digest/func_dropped.sdc > build/digest/func_dropped.log
-	grep -q '^SDC FAIL: .*library-cell derates differ: 2 missing, 0 added' build/digest/func_dropped.log
-	@echo "the SDC content check fails with a RAM derate dropped, as it must"
+.PHONY: base-sdc-repeat base-sdc-repeat-case $(BASE_SDC_RUNS)
+$(BASE_SDC_RUNS): build/digest/sdc_%.sdc:
+	mkdir -p $(@D)
+	HANDOFF_SDC=$(BASE_TREE)/constraints/$(notdir $*).sdc HANDOFF_OUT=$(CURDIR)/$@ $(BASE_SDC_WRITER) > $@.log
 
-.PHONY: base-sdc-content base-sdc-content-case
+base-sdc-repeat: base-tree
+	$(MAKE) --no-print-directory -j6 $(BASE_SDC_RUNS)
+	for file in $(BASE_SDC_RUNS); do cmp $(BASE_TREE)/handoff/$$(basename $$file) $$file || exit 1; done
+	@echo "PASS sdc repeat: $(words $(BASE_SDC_RUNS)) files from three runs equal release 1.1's"
+
+# The case swaps the first two library-cell derate lines in a copy of one run's func.sdc, the difference that release 1.1's writer made, so the comparison must fail.
+base-sdc-repeat-case:
+	test -f build/digest/sdc_1/func.sdc
+	awk '/^set_timing_derate .*get_lib_cells/ && state == 0 { held = $$0; state = 1; next } state == 1 && /^set_timing_derate .*get_lib_cells/ { print; print held; state = 2; next } 1' \
+	  build/digest/sdc_1/func.sdc > build/digest/func_swapped.sdc
+	! cmp -s build/digest/sdc_1/func.sdc build/digest/func_swapped.sdc
+	! cmp $(BASE_TREE)/handoff/func.sdc build/digest/func_swapped.sdc
+	@echo "the SDC comparison fails with two derate lines swapped, as it must"
 
 METAL_SIGNOFF_OUT = build/signoff/ibadan_cfr_metal
 METAL_LOGS = build/signoff/metal
-METAL_OWN_CHECKS = scan_shift:scan-shift-case scan_link:scan-shift-link-case xprop:xprop final_layout:check-final clock_tree:clock-report slvt_share:slvt-share handoff_views:check-views spares:spare-report spares_untied:spare-report-untied-case scan_en:scan-en-signoff
+METAL_OWN_CHECKS = release_layers:metal-release release_layers_case:metal-release-case scan_shift:scan-shift-case scan_link:scan-shift-link-case xprop:xprop final_layout:check-final clock_tree:clock-report slvt_share:slvt-share handoff_views:check-views spares:spare-report spares_untied:spare-report-untied-case scan_en:scan-en-signoff
 METAL_OWN_SETTINGS = ECO_RESULTS=$(METAL_RESULTS) SCAN_RESULTS=$(METAL_RESULTS) XPROP_NETLIST=$(METAL_RESULTS)/6_final.v \
   HANDOFF_DIR=$(CURDIR)/build/handoff_metal HANDOFF_PARASITICS=$(CURDIR)/$(METAL_SIGNOFF_OUT)/parasitics \
   SIGNOFF_PARASITICS=$(CURDIR)/$(METAL_SIGNOFF_OUT)/parasitics FLOW_BUILD=$(FLOW_BUILD)/metal_checks VERIFY_BUILD=build/verify_metal
@@ -84,7 +92,7 @@ METAL_OWN_SETTINGS = ECO_RESULTS=$(METAL_RESULTS) SCAN_RESULTS=$(METAL_RESULTS) 
 signoff-metal: base
 	$(MAKE) --no-print-directory eco-metal metal-synth
 	mkdir -p $(METAL_LOGS) $(FLOW_BUILD)/metal_checks
-	$(MAKE) --no-print-directory handoff ECO_RESULTS=$(METAL_RESULTS) HANDOFF_DIR=$(CURDIR)/build/handoff_metal > $(METAL_LOGS)/handoff.log 2>&1
+	$(MAKE) --no-print-directory -j4 handoff ECO_RESULTS=$(METAL_RESULTS) HANDOFF_DIR=$(CURDIR)/build/handoff_metal > $(METAL_LOGS)/handoff.log 2>&1
 	status=0; \
 	signoff run signoff/ibadan_cfr_metal.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(METAL_SIGNOFF_OUT) | tee $(METAL_LOGS)/run.log || status=1; \
 	$(MAKE) --no-print-directory metal-masks > $(METAL_LOGS)/masks.log 2>&1 || { echo "FAIL  metal:masks  ($(METAL_LOGS)/masks.log)"; status=1; }; \

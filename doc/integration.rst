@@ -767,27 +767,17 @@ Hand-off views
      - Everything inside the outline but the pins: M1 to M9 are obstructed
        over the whole area, and there is no antenna information on the
        pins. The M8 supply pins lie under that obstruction.
-   * - SS and FF Liberty
+   * - Liberty, ``func`` mode
      - ``ibadan_cfr_ss.lib``, ``ibadan_cfr_ff.lib``
-     - The ``shift`` mode and the TT corner. The views time the ``func``
-       mode only, so the scan ports have no arcs, and the reset pins appear
-       as setup arcs against their clocks although they are asynchronous.
-       The chip should treat the resets as asynchronous. The clock pins
-       carry the block's insertion as minimum and maximum clock tree path
-       arcs, and the chip must time the views with propagated clocks.
-       Neither view has minimum and maximum arcs side by side, so the chip
-       should time setup with the SS view and hold with the FF view. The SS
-       view gives the latest clock-to-output. The FF view gives the earliest
-       clock-to-output and sign-off's hold constraint at each input, both
-       with the SDC's OCV derate, and its clock-to-output equals sign-off's
-       earliest arrival at the 10 fF budget load. The delay that a heavier
-       load adds carries no derate. The remaining arcs carry no OCV derate,
-       because ``write_timing_model`` sets the SDC's 5% aside, so the setup
-       constraints and the SS hold constraints are less strict than
-       sign-off's by about 5% of the delay they span (14 to 32 ps at SS and
-       8 to 17 ps at FF on the sample and APB inputs in r11).
-       VDD and VSS are plain input pins, and there is no power or leakage
-       data. Paths through the RAMs rest on the RAMs' typical-only views.
+     - The TT corner, and minimum and maximum arcs side by side: the chip
+       should time setup with the SS view and hold with the FF view (see
+       Timing views). Power and leakage data, and VDD and VSS as supply
+       pins (they are plain input pins). The reset pins carry no arc (see
+       Timing views).
+   * - Liberty, ``shift`` mode
+     - ``ibadan_cfr_shift_ss.lib``, ``ibadan_cfr_shift_ff.lib``
+     - The same as the ``func`` views. They hold the arcs of ``shift.sdc``,
+       the scan ports' among them, and serve only the chip's shift mode.
    * - Netlist
      - ``ibadan_cfr.v``
      - Supply connections and the physical-only cells (taps, decaps,
@@ -815,6 +805,90 @@ Hand-off views
      - Everything but the position and orientation of each of the 1,028
        scripted registers on the routed block (r11). It is needed only to
        check the slice placement.
+
+Timing views
+~~~~~~~~~~~~
+
+Release 1.3 delivers four Liberty views, one for each mode and corner, and
+each was written in a session with only its corner loaded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Mode
+     - Corner
+     - Clock-to-output
+     - Chip use
+   * - ``ibadan_cfr_ss.lib``
+     - ``func``
+     - SS
+     - latest
+     - setup
+   * - ``ibadan_cfr_ff.lib``
+     - ``func``
+     - FF
+     - earliest
+     - hold
+   * - ``ibadan_cfr_shift_ss.lib``
+     - ``shift``
+     - SS
+     - latest
+     - setup
+   * - ``ibadan_cfr_shift_ff.lib``
+     - ``shift``
+     - FF
+     - earliest
+     - hold
+
+``write_timing_model`` gives each view its arcs, pin capacitances and output
+slews, but it sets the SDC's OCV derates aside. Every delay and constraint in
+the four files is therefore replaced by ``scripts/handoff_liberty.py`` with
+sign-off's own figure, taken from a session that reads the mode's SDC as
+sign-off does, with the port drivers, the 10 fF loads and the derates (5%
+on cells and wires, 10% on the RAMs), on the run's extracted parasitics. An
+arc holds the following.
+
+- Setup constraint: the data delay from the pin plus the register's setup
+  time, less the capture clock's insertion from the clock pin, for each data
+  edge, worst over the registers of that clock. The data path is late and
+  the capture clock early, so the setup arcs carry the late derate.
+- Hold constraint: the capture clock's insertion plus the hold time, less
+  the data delay, with the data early and the clock late.
+- Clock-to-output: the arrival at the pin after the launching edge at the
+  clock pin, latest in the SS views and earliest in the FF views. The table
+  holds sign-off's figure at each of its loads above the pin's own
+  capacitance and at the 10 fF budget load, which is added as a point, so the
+  delay that a heavier load adds carries the derate too. Below the pin's own
+  capacitance no load exists, and the first two points are extended.
+- Clock tree path: the earliest and the latest insertion from the clock pin
+  to the registers and RAMs.
+
+Every figure starts at the block's pins, after the budget driver
+(``BUFx2_ASAP7_75t_R``), because the chip times its own driver. At that
+driver and the 10 fF load each arc equals sign-off's figure within 0.5 ps and
+is rounded to the stricter side, and ``make check-views`` holds every arc to
+sign-off's port timing on sign-off's parasitics. The chip adds its own clock
+uncertainty.
+
+In ``func`` the two reset pins have no arc. Sign-off bounds each of them by
+1,000 ps of delay from the pin to its synchroniser with
+``set_max_delay -ignore_clock_latency`` and no hold check, which Liberty
+cannot express. The chip should time neither reset against a clock in
+functional mode and should hold each asserted for at least the specification's
+minimum length (Ibadan-CFR interface, Resets). In ``shift`` the synchronisers are
+bypassed, and the shift views time ``dsp_rst_n`` against ``dsp_clk`` and
+``apb_rst_n`` against ``apb_clk`` with setup and hold arcs like any data
+input.
+
+The shift views time ``scan_in`` against the clock of its chain's first
+register (``apb_clk`` for chain 0, ``dsp_clk`` for the other chains),
+``scan_out`` by its clock-to-output from ``dsp_clk``, the clock of every
+chain's last register, and ``scan_en`` with
+setup and hold arcs against both clocks. Its rising constraint covers the
+shift edge that follows entry into shift, and its falling constraint the
+capture edge that follows the return to capture, with the clock gates' test
+enables among the endpoints.
 
 Figures that rest on the RAMs' typical-only views are estimates: every
 timing path that starts or ends at a RAM, at SS and at FF, the RAM power and

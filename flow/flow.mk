@@ -223,12 +223,18 @@ layout-png:
 .PHONY: check-chains check-chains-case check-final clock-report clock-report-case slvt-share slvt-share-case layout-png
 
 # hand-off views
-# The views are taken from a finished ECO run and never rebuild it, so 'make eco' comes first. Each part is a session of its own, and make -j3 runs them side by side.
+# The views are taken from a finished ECO run and never rebuild it, so 'make eco' comes first. Each part is a session of its own, and make -j4 runs them side by side.
 HANDOFF_DIR = $(CURDIR)/build/handoff
 HANDOFF_INPUTS = $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.spef
 HANDOFF = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_ODB=$(ECO_RESULTS)/6_final.odb HANDOFF_SPEF=$(ECO_RESULTS)/6_final.spef
 FUNC_SDC_FILE = $(CURDIR)/constraints/func.sdc
-HANDOFF_PARTS = handoff-ss handoff-ff handoff-func handoff-shift
+HANDOFF_VIEWS = func_ss func_ff shift_ss shift_ff
+HANDOFF_PARTS = $(addprefix handoff-,$(HANDOFF_VIEWS)) handoff-func handoff-shift
+
+# a view's mode, corner and file: func_ss gives ibadan_cfr_ss.lib, shift_ss gives ibadan_cfr_shift_ss.lib
+view_mode = $(word 1,$(subst _, ,$(1)))
+view_corner = $(word 2,$(subst _, ,$(1)))
+view_lib = ibadan_cfr_$(if $(filter func,$(call view_mode,$(1))),,$(call view_mode,$(1))_)$(call view_corner,$(1)).lib
 
 .PHONY: handoff $(HANDOFF_PARTS)
 handoff: $(HANDOFF_PARTS)
@@ -237,13 +243,17 @@ handoff: $(HANDOFF_PARTS)
 	cp flow/slice_plan $(ECO_RESULTS)/slice_slots.tsv $(HANDOFF_DIR)/
 	ls -l $(HANDOFF_DIR)
 
-# Liberty at each corner, and LEF and netlist with SS
-# The FF view carries the earliest clock-to-output and the derated hold (early), or the latest clock-to-output and the hold without derate as release 1.0 had them (late).
-HANDOFF_FF_ARRIVAL = early
-
-handoff-ss handoff-ff: handoff-%: $(HANDOFF_INPUTS)
-	mkdir -p $(HANDOFF_DIR)
-	$(HANDOFF) HANDOFF_SDC=$(FUNC_SDC_FILE) HANDOFF_CORNER=$* HANDOFF_FF_ARRIVAL=$(HANDOFF_FF_ARRIVAL) openroad -no_splash -exit flow/handoff.tcl
+# Liberty of each mode and corner, and LEF and netlist with func at SS
+# The timing model gives the arcs. Its tables are then set from sign-off's paths in the same mode and corner, on the same parasitics: the port timing session reads the SDC as sign-off does, drivers and derates included, and times each output at every load point of its table.
+$(addprefix handoff-,$(HANDOFF_VIEWS)): handoff-%: $(HANDOFF_INPUTS)
+	mkdir -p $(HANDOFF_DIR)/model
+	$(HANDOFF) HANDOFF_SDC=$(CURDIR)/constraints/$(call view_mode,$*).sdc HANDOFF_MODE=$(call view_mode,$*) HANDOFF_CORNER=$(call view_corner,$*) \
+	  openroad -no_splash -exit flow/handoff.tcl > $(HANDOFF_DIR)/model/$*.log
+	PORT_CORNER=$(call view_corner,$*) PORT_ODB=$(ECO_RESULTS)/6_final.odb PORT_SPEF=$(ECO_RESULTS)/6_final.spef \
+	  PORT_SDC=$(CURDIR)/constraints/$(call view_mode,$*).sdc PORT_VIEW=$(HANDOFF_DIR)/model/$(call view_lib,$*) \
+	  PORT_OUT=$(HANDOFF_DIR)/model/$*_timing.tsv openroad -no_splash -exit scripts/port_timing.tcl > $(HANDOFF_DIR)/model/$*_timing.log
+	python3 scripts/handoff_liberty.py $(HANDOFF_DIR)/model/$(call view_lib,$*) $(HANDOFF_DIR)/model/$*_timing.tsv \
+	  $(call view_corner,$*) $(call view_mode,$*) $(HANDOFF_DIR)/$(call view_lib,$*)
 
 # SDC of each mode with the port budgets' reference pins written out
 handoff-func handoff-shift: handoff-%: $(HANDOFF_INPUTS)
@@ -254,24 +264,24 @@ handoff-func handoff-shift: handoff-%: $(HANDOFF_INPUTS)
 # Sign-off's per-corner parasitics are read from HANDOFF_PARASITICS, the views from HANDOFF_DIR and the database from ECO_RESULTS.
 HANDOFF_CHECK_DIR = $(CURDIR)/build/handoff_check
 HANDOFF_PARASITICS = $(CURDIR)/build/signoff/ibadan_cfr/parasitics
-HANDOFF_CHECK_PARTS = check-handoff-ss check-handoff-ff check-handoff-pins check-handoff-release check-handoff-func check-handoff-shift
+HANDOFF_CHECK_PARTS = $(addprefix check-handoff-,$(HANDOFF_VIEWS)) check-handoff-pins check-handoff-release check-handoff-func check-handoff-shift
 HANDOFF_COMPARE = python3 scripts/compare_views.py
+HANDOFF_TIMING = $(foreach view,$(HANDOFF_VIEWS),--timing $(call view_corner,$(view)) $(call view_mode,$(view)) $(HANDOFF_DIR)/$(call view_lib,$(view)) $(HANDOFF_CHECK_DIR)/signoff_$(view).tsv)
 
-.PHONY: check-handoff check-handoff-case check-handoff-release-case check-handoff-ff-case $(HANDOFF_CHECK_PARTS)
+.PHONY: check-handoff check-handoff-case check-handoff-release-case check-handoff-model-case check-handoff-release-1-2-case check-handoff-scan-case $(HANDOFF_CHECK_PARTS)
 check-handoff: $(HANDOFF_CHECK_PARTS)
-	$(HANDOFF_COMPARE) \
-	  --timing ss late $(HANDOFF_DIR)/ibadan_cfr_ss.lib $(HANDOFF_CHECK_DIR)/signoff_ss.tsv \
-	  --timing ff early $(HANDOFF_DIR)/ibadan_cfr_ff.lib $(HANDOFF_CHECK_DIR)/signoff_ff.tsv \
+	$(HANDOFF_COMPARE) $(HANDOFF_TIMING) \
 	  --lef $(HANDOFF_DIR)/ibadan_cfr.lef --pins $(HANDOFF_CHECK_DIR)/pins.tsv --release-lef $(HANDOFF_CHECK_DIR)/release.lef \
 	  --sdc func $(HANDOFF_DIR)/func.sdc $(HANDOFF_CHECK_DIR)/func_source.tsv $(HANDOFF_CHECK_DIR)/func_delivered.tsv \
 	  --sdc shift $(HANDOFF_DIR)/shift.sdc $(HANDOFF_CHECK_DIR)/shift_source.tsv $(HANDOFF_CHECK_DIR)/shift_delivered.tsv \
 	  | tee $(HANDOFF_CHECK_DIR)/compare.log
 
-# sign-off's port timing, one corner a session
-check-handoff-ss check-handoff-ff: check-handoff-%:
+# sign-off's port timing, one mode and corner a session, at the load points of the view under check
+$(addprefix check-handoff-,$(HANDOFF_VIEWS)): check-handoff-%:
 	mkdir -p $(HANDOFF_CHECK_DIR)
-	HANDOFF_CORNER=$* HANDOFF_ODB=$(ECO_RESULTS)/6_final.odb HANDOFF_SPEF=$(HANDOFF_PARASITICS)/$(subst ss,SS,$(subst ff,FF,$*)).spef HANDOFF_SDC=$(FUNC_SDC_FILE) \
-	  HANDOFF_OUT=$(HANDOFF_CHECK_DIR)/signoff_$*.tsv openroad -no_splash -exit scripts/handoff_ports.tcl > $(HANDOFF_CHECK_DIR)/signoff_$*.log
+	PORT_CORNER=$(call view_corner,$*) PORT_ODB=$(ECO_RESULTS)/6_final.odb PORT_SPEF=$(HANDOFF_PARASITICS)/$(subst ss,SS,$(subst ff,FF,$(call view_corner,$*))).spef \
+	  PORT_SDC=$(CURDIR)/constraints/$(call view_mode,$*).sdc PORT_VIEW=$(HANDOFF_DIR)/$(call view_lib,$*) \
+	  PORT_OUT=$(HANDOFF_CHECK_DIR)/signoff_$*.tsv openroad -no_splash -exit scripts/port_timing.tcl > $(HANDOFF_CHECK_DIR)/signoff_$*.log
 
 check-handoff-pins:
 	mkdir -p $(HANDOFF_CHECK_DIR)
@@ -292,10 +302,12 @@ check-handoff-func check-handoff-shift: check-handoff-%:
 	HANDOFF_NETLIST=$(HANDOFF_DIR)/ibadan_cfr.v HANDOFF_SPEF=$(HANDOFF_DIR)/ibadan_cfr.spef HANDOFF_SDC=$(HANDOFF_DIR)/$*.sdc \
 	  HANDOFF_OUT=$(HANDOFF_CHECK_DIR)/$*_delivered.tsv sta -no_splash -exit scripts/handoff_slacks.tcl > $(HANDOFF_CHECK_DIR)/$*_delivered.log
 
-# views against sign-off, then the same checks on a moved pin, a shifted pin and an FF view written as for release 1.0
+# views against sign-off, then the same checks on a moved pin, a shifted pin, the timing model as the tool writes it, release 1.2's slow view and a shift view without one scan arc
+# The sessions are independent, so they run four at a time.
 .PHONY: check-views
-check-views: check-handoff
-	$(MAKE) --no-print-directory check-handoff-case check-handoff-release-case check-handoff-ff-case
+check-views:
+	$(MAKE) --no-print-directory -j4 check-handoff
+	$(MAKE) --no-print-directory check-handoff-case check-handoff-release-case check-handoff-model-case check-handoff-release-1-2-case check-handoff-scan-case
 
 # The case moves in_b0_i[0] from the west to the north edge in a copy of the LEF, so the pin check must fail and name it.
 HANDOFF_MOVED_PIN = in_b0_i[0]
@@ -317,10 +329,29 @@ check-handoff-release-case: check-handoff-release
 	grep -qF 'FAIL release: $(HANDOFF_SHIFTED_PIN) moved 0.048 um' $(HANDOFF_CHECK_DIR)/shifted_pin.log
 	@echo "the release check fails on a LEF with $(HANDOFF_SHIFTED_PIN) one track north, as it must"
 
-# The case writes the FF view as release 1.0 did, with the latest clock-to-output and the hold without derate, so the early comparison must refuse both.
-check-handoff-ff-case: check-handoff-ff
-	$(MAKE) --no-print-directory handoff-ff HANDOFF_DIR=$(HANDOFF_CHECK_DIR)/late_ff HANDOFF_FF_ARRIVAL=late > $(HANDOFF_CHECK_DIR)/late_ff.log
-	! $(HANDOFF_COMPARE) --only timing --timing ff early $(HANDOFF_CHECK_DIR)/late_ff/ibadan_cfr_ff.lib $(HANDOFF_CHECK_DIR)/signoff_ff.tsv > $(HANDOFF_CHECK_DIR)/late_ff_compare.log
-	grep -qF 'FAIL timing ff: min_clock_to_output of out_b0_i[3] against dsp_clk' $(HANDOFF_CHECK_DIR)/late_ff_compare.log
-	grep -qF 'FAIL timing ff: hold of in_b0_q[12] against dsp_clk' $(HANDOFF_CHECK_DIR)/late_ff_compare.log
-	@echo "the FF comparison fails on a view written as for release 1.0, as it must"
+# The case holds the fast timing model as write_timing_model leaves it, without derates and with the latest clock-to-output, as release 1.0 delivered it, so the comparison must refuse it.
+check-handoff-model-case:
+	! $(HANDOFF_COMPARE) --only timing --timing ff func $(HANDOFF_DIR)/model/ibadan_cfr_ff.lib $(HANDOFF_CHECK_DIR)/signoff_func_ff.tsv > $(HANDOFF_CHECK_DIR)/model_ff.log
+	grep -qF 'FAIL timing func ff: min_clock_to_output rise of out_b0_i[3] against dsp_clk' $(HANDOFF_CHECK_DIR)/model_ff.log
+	grep -qF 'FAIL timing func ff: hold rise of in_b0_q[12] against dsp_clk' $(HANDOFF_CHECK_DIR)/model_ff.log
+	@echo "the timing comparison fails on the fast timing model as the tool writes it, as it must"
+
+# The case holds release 1.2's committed slow view of func, written without the derates, so the comparison must find it kinder than sign-off.
+check-handoff-release-1-2-case:
+	! $(HANDOFF_COMPARE) --only timing --timing ss func handoff/release_1_2/ibadan_cfr_ss.lib $(HANDOFF_CHECK_DIR)/signoff_func_ss.tsv > $(HANDOFF_CHECK_DIR)/release_1_2_ss.log
+	grep -qE '^FAIL timing func ss: setup rise of in_b0_i\[13\] against dsp_clk is .*, kinder$$' $(HANDOFF_CHECK_DIR)/release_1_2_ss.log
+	grep -qE '^FAIL timing func ss: clock_to_output rise of out_b0_i\[3\] against dsp_clk at 10.00 fF is .*, kinder$$' $(HANDOFF_CHECK_DIR)/release_1_2_ss.log
+	@echo "the timing comparison finds release 1.2's slow view kinder than sign-off, as it must"
+
+# The case removes the setup arc of scan_in[0] against apb_clk, the clock of chain 0's first register, from a copy of the slow shift view, so the comparison must miss it.
+HANDOFF_SCAN_PIN = scan_in[0]
+check-handoff-scan-case:
+	awk -v pin='$(HANDOFF_SCAN_PIN)' '/^ *pin\("/ { current = $$0 } \
+	  /^ *timing\(\) \{/ && index(current, "\"" pin "\"") { held = $$0 "\n"; depth = 1; next } \
+	  depth { held = held $$0 "\n"; depth += gsub(/\{/, "{") - gsub(/\}/, "}"); if (!depth && held !~ /timing_type : setup_rising;/) printf "%s", held; next } 1' \
+	  $(HANDOFF_DIR)/ibadan_cfr_shift_ss.lib > $(HANDOFF_CHECK_DIR)/scan_arc_removed.lib
+	! cmp -s $(HANDOFF_DIR)/ibadan_cfr_shift_ss.lib $(HANDOFF_CHECK_DIR)/scan_arc_removed.lib
+	! $(HANDOFF_COMPARE) --only timing --timing ss shift $(HANDOFF_CHECK_DIR)/scan_arc_removed.lib $(HANDOFF_CHECK_DIR)/signoff_shift_ss.tsv > $(HANDOFF_CHECK_DIR)/scan_arc_removed.log
+	grep -qF 'FAIL timing shift ss: setup rise of $(HANDOFF_SCAN_PIN) against apb_clk is missing in the view' $(HANDOFF_CHECK_DIR)/scan_arc_removed.log
+	grep -qF 'FAIL timing shift ss: setup fall of $(HANDOFF_SCAN_PIN) against apb_clk is missing in the view' $(HANDOFF_CHECK_DIR)/scan_arc_removed.log
+	@echo "the timing comparison fails on a shift view without the setup arc of $(HANDOFF_SCAN_PIN), as it must"

@@ -54,3 +54,25 @@ metal-flop-slack:
 	done
 
 .PHONY: metal-flop-slack
+
+# release 1.2's layout and netlist
+# Release 1.3 renews views only, so the revision must rebuild release 1.2 exactly: every layer of its GDS equal to the digest written from run r12's GDS (whose SHA-256 heads the file and matches release 1.2's notes), and its netlist equal to release 1.2's by SHA-256. The LEF is held to release 1.1's by sign-off's rebuilt check.
+METAL_DIGEST = handoff/release_1_2/layer_digest.tsv
+METAL_NETLIST_SHA256 = e6fbc7cc88bc051211b7c5736bf0cda7b13b31213ca63d6b1db7fa69a848f1e5
+
+.PHONY: metal-release metal-release-case
+metal-release:
+	mkdir -p $(FLOW_BUILD)/digest
+	$(LAYER_DIGEST) -rd gds=$(METAL_RESULTS)/6_final.gds -rd expect=$(METAL_DIGEST) | tee $(FLOW_BUILD)/digest/metal.log
+	grep -q '^PASS digest' $(FLOW_BUILD)/digest/metal.log
+	echo "$(METAL_NETLIST_SHA256)  $(METAL_RESULTS)/6_final.v" | sha256sum --check --strict
+
+# The case moves one register by one site in a copy of the revision's GDS, and changes one line in a copy of its netlist, so both comparisons must fail.
+metal-release-case:
+	mkdir -p $(FLOW_BUILD)/digest
+	klayout -b -r scripts/move_cell.py -rd gds=$(METAL_RESULTS)/6_final.gds -rd out=$(FLOW_BUILD)/digest/metal_moved.gds > $(FLOW_BUILD)/digest/metal_moved.log
+	! $(LAYER_DIGEST) -rd gds=$(FLOW_BUILD)/digest/metal_moved.gds -rd expect=$(METAL_DIGEST) > $(FLOW_BUILD)/digest/metal_moved_compare.log
+	grep -q '^FAIL digest' $(FLOW_BUILD)/digest/metal_moved_compare.log
+	sed '0,/^module /s//module  /' $(METAL_RESULTS)/6_final.v > $(FLOW_BUILD)/digest/metal_changed.v
+	! echo "$(METAL_NETLIST_SHA256)  $(FLOW_BUILD)/digest/metal_changed.v" | sha256sum --check --strict
+	@echo "the release comparison fails on a moved register and on a changed netlist, as it must"

@@ -5,19 +5,16 @@ import sys
 from bisect import bisect_left
 
 # tolerances
-# The tool's own figures carry no derate, since write_timing_model sets the SDC's 5% aside, and a lumped output table misses the wire resistance under the outside load, so such a figure may differ by 6% of the delay it spans plus 6 ps.
-SPAN_SHARE = 0.06
-TIMING_FLOOR_PS = 6.0
-# The early view's hold and clock-to-output are taken from min paths with the derates in force, at the SDC's load, so they may differ from sign-off only by 1% of the delay they span plus 2 ps, which leaves room for a difference between the flow's extraction and sign-off's.
-EARLY_SPAN_SHARE = 0.01
-EARLY_FLOOR_PS = 2.0
+# Each arc must equal sign-off's figure for its port, mode and corner within half a picosecond, and never be kinder.
+TIMING_PS = 0.5
+# The views print 10 fs, rounded away from the kinder side.
+PRINT_PS = 0.0005
 # Both LEF and database are on a 1 nm grid.
 PIN_UM = 0.001
 # Both SDC sessions time the same cells and parasitics, so only write_sdc's rounding to 0.1 fs may separate them.
 SLACK_PS = 0.01
 
 SECTIONS = ("timing", "pins", "release", "sdc")
-ARRIVALS = ("early", "late")
 
 
 class Unreadable(Exception):
@@ -48,8 +45,16 @@ def read_tsv(path):
 
 # Liberty
 
+TYPES = {"setup_rising": ("setup", "rising"), "setup_falling": ("setup", "falling"),
+         "hold_rising": ("hold", "rising"), "hold_falling": ("hold", "falling"),
+         "rising_edge": ("output", "rising"), "falling_edge": ("output", "falling"),
+         "min_clock_tree_path": ("min_clock_tree", "-"), "max_clock_tree_path": ("max_clock_tree", "-")}
+# The direction in which a larger figure is the stricter: setup and hold constraints and the latest clock-to-output grow, the earliest shrinks. Insertion is held both ways.
+STRICTER = {"setup": 1, "hold": 1, "clock_to_output": 1, "min_clock_to_output": -1, "max_clock_tree": 0, "min_clock_tree": 0}
+
+
 def read_liberty(path):
-    """Setup and hold margins and clock-to-output tables of every port, in ps."""
+    """Every arc's tables by port, related clock pin, check, clock edge and data edge, and each pin's capacitance."""
     try:
         text = open(path).read()
     except OSError as error:
@@ -60,6 +65,7 @@ def read_liberty(path):
         raise Unreadable(f"{path}: capacitance unit is not 1fF")
 
     arcs = {}
+    capacitance = {}
     groups = []
     port = None
     timing = None
@@ -70,88 +76,92 @@ def read_liberty(path):
             groups.append(name)
             if match := re.match(r'pin\("([^"]+)"\)', line):
                 port = match.group(1)
-                arcs[(port, None, "capacitance")] = 0.0
+                capacitance[port] = 0.0
+            elif name == "bus":
+                port = None
             elif name == "timing":
                 timing = {"tables": {}}
             elif timing is not None:
                 timing["tables"][name] = {}
         elif line == "}":
             if groups.pop() == "timing":
-                add_arc(arcs, port, timing)
+                add_arc(arcs, port, timing, path)
                 timing = None
         elif timing is not None and groups[-1] in timing["tables"]:
             if match := re.match(r'(index_1|values)\("([^"]*)"\)', line):
                 timing["tables"][groups[-1]][match.group(1)] = [float(value) for value in match.group(2).split(",")]
         elif timing is not None and (match := re.match(r'(\w+)\s*:\s*"?([^";]+)"?;', line)):
             timing[match.group(1)] = match.group(2)
-        elif groups and groups[-1] == "pin" and (match := re.match(r"capacitance\s*:\s*([-\d.eE]+)", line)):
-            arcs[(port, None, "capacitance")] = float(match.group(1))
-    capacitance = {key[0]: arcs.pop(key) for key in list(arcs) if key[2] == "capacitance"}
+        elif port and groups and groups[-1] == "pin" and (match := re.match(r"capacitance\s*:\s*([-\d.eE]+)", line)):
+            capacitance[port] = float(match.group(1))
     if not arcs:
         raise Unreadable(f"{path}: no port arcs")
     return arcs, capacitance
 
 
-def add_arc(arcs, port, timing):
+def add_arc(arcs, port, timing, path):
     kind = timing.get("timing_type", "")
-    clock = timing.get("related_pin")
-    if kind in ("setup_rising", "setup_falling", "hold_rising", "hold_falling"):
-        values = [table["values"][0] for name, table in timing["tables"].items() if name.endswith("constraint")]
-        arcs[(port, clock, kind.split("_")[0])] = max(values)
-    elif kind in ("rising_edge", "falling_edge"):
-        tables = [table for name, table in timing["tables"].items() if name.startswith("cell_")]
-        arcs[(port, clock, "clock_to_output")] = tables
+    if kind not in TYPES:
+        raise Unreadable(f"{path}: timing type {kind or 'none'} of {port}")
+    check, clock_edge = TYPES[kind]
+    related = timing.get("related_pin", port)
+    for name, table in timing["tables"].items():
+        if name in ("rise_constraint", "fall_constraint", "cell_rise", "cell_fall"):
+            edge = "rise" if "rise" in name else "fall"
+            arcs[(port, related, check, clock_edge, edge)] = table
 
 
-def at_load(tables, load, pick=max):
-    """The slower edge (or with min, the faster) at the load, interpolated along the table as a timer does."""
-    delays = []
-    for table in tables:
-        index, values = table.get("index_1"), table["values"]
-        if not index or len(index) == 1:
-            delays.append(values[0])
-            continue
-        at = min(max(bisect_left(index, load), 1), len(index) - 1)
-        x0, x1, y0, y1 = index[at - 1], index[at], values[at - 1], values[at]
-        delays.append(y0 + (y1 - y0) * (load - x0) / (x1 - x0))
-    return pick(delays)
+def at_load(table, load):
+    """The table at a load, interpolated along it as a timer does."""
+    index, values = table.get("index_1"), table["values"]
+    if not index or len(index) == 1:
+        return values[0]
+    at = min(max(bisect_left(index, load), 1), len(index) - 1)
+    x0, x1, y0, y1 = index[at - 1], index[at], values[at - 1], values[at]
+    return y0 + (y1 - y0) * (load - x0) / (x1 - x0)
 
 
-def compare_timing(corner, arrival, liberty_path, signoff_path, rows, failures):
+def compare_timing(corner, mode, liberty_path, signoff_path, rows, failures):
     arcs, capacitance = read_liberty(liberty_path)
-    measured = {(row["port"], row["clock"], row["check"]): row for row in read_tsv(signoff_path)}
-    # An early view's clock-to-output arcs stand for the earliest arrival, a late view's for the latest.
-    unused = "clock_to_output" if arrival == "early" else "min_clock_to_output"
-    measured = {key: row for key, row in measured.items() if key[2] != unused}
-    if arrival == "early":
-        arcs = {(port, clock, "min_" + check if check == "clock_to_output" else check): arc for (port, clock, check), arc in arcs.items()}
-    worst = {}
-    for key in sorted(set(arcs) | set(measured)):
-        port, clock, check = key
-        if key not in arcs or key not in measured:
-            where = "view" if key not in arcs else "sign-off"
-            failures.append(f"timing {corner}: {check} of {port} against {clock} is missing in the {where}")
+    where = f"timing {mode} {corner}"
+    # A slow view's clock-to-output arcs stand for the latest arrival, a fast view's for the earliest.
+    output_check = "clock_to_output" if corner == "ss" else "min_clock_to_output"
+    clocks = {}
+    measured = {}
+    for row in read_tsv(signoff_path):
+        if row["check"] in ("min_clock_tree", "max_clock_tree"):
+            clocks[row["clock"]] = row["port"]
+        if row["check"] in ("clock_to_output", "min_clock_to_output") and row["check"] != output_check:
             continue
-        row = measured[key]
-        signoff = float(row["figure_ps"])
-        if check.endswith("clock_to_output"):
-            # A timer adds the output pin's capacitance (the block's own net) to the load before it reads the table.
-            view = at_load(arcs[key], capacitance[port] + float(row["load_ff"]), min if check.startswith("min_") else max)
-        else:
-            view = arcs[key]
-        if arrival == "early" and check in ("min_clock_to_output", "hold"):
-            limit = EARLY_SPAN_SHARE * abs(float(row["span_ps"])) + EARLY_FLOOR_PS
-        else:
-            limit = SPAN_SHARE * abs(float(row["span_ps"])) + TIMING_FLOOR_PS
-        difference = view - signoff
-        if abs(difference) > limit:
-            failures.append(f"timing {corner}: {check} of {port} against {clock} is {view:.1f} ps in the view and {signoff:.1f} ps at sign-off")
-        group = (check, port_group(port), clock)
-        if group not in worst or abs(difference) / limit > abs(worst[group][3]) / worst[group][4]:
-            worst[group] = (port, view, signoff, difference, limit)
-    for (check, group, clock), (port, view, signoff, difference, limit) in sorted(worst.items()):
-        rows.append((f"{check} ({clock})", group, port, corner.upper(), f"{view:.1f}", f"{signoff:.1f}",
-                     f"{difference:+.1f}", f"{limit:.1f}", abs(difference) <= limit))
+        measured.setdefault((row["port"], row["clock"], row["check"], row["clock_edge"], row["edge"]), []).append(row)
+    expected = set()
+    worst = {}
+    for (port, clock, check, clock_edge, edge), found in sorted(measured.items()):
+        related = clocks.get(clock)
+        key = (port, port if check.endswith("clock_tree") else related, "output" if check == output_check else check, clock_edge, edge)
+        expected.add(key)
+        if key not in arcs:
+            failures.append(f"{where}: {check} {edge} of {port} against {clock} is missing in the view")
+            continue
+        for row in found:
+            signoff = float(row["figure_ps"])
+            load = capacitance.get(port, 0.0) + float(row["load_ff"]) if row["load_ff"] not in ("", "-") else 0.0
+            view = at_load(arcs[key], load)
+            difference = view - signoff
+            kinder = STRICTER[check] * difference < -PRINT_PS
+            at = f" at {float(row['load_ff']):.2f} fF" if row["load_ff"] not in ("", "-") else ""
+            if abs(difference) > TIMING_PS or kinder:
+                failures.append(f"{where}: {check} {edge} of {port} against {clock}{at} is {view:.2f} ps in the view and {signoff:.2f} ps at sign-off"
+                                + (", kinder" if kinder else ""))
+            group = (check, port_group(port), clock)
+            if group not in worst or abs(difference) > abs(worst[group][3]):
+                worst[group] = (port, view, signoff, difference, len(found))
+    for key in sorted(set(arcs) - expected):
+        port, related, check, clock_edge, edge = key
+        failures.append(f"{where}: the view has {check} {edge} of {port} against {related}, which sign-off does not time")
+    for (check, group, clock), (port, view, signoff, difference, points) in sorted(worst.items()):
+        rows.append((f"{check} ({clock})", f"{mode} {group}", port, corner.upper(), f"{view:.2f}", f"{signoff:.2f}",
+                     f"{difference:+.2f}", f"{TIMING_PS}", abs(difference) <= TIMING_PS))
 
 
 # LEF and database pins
@@ -368,8 +378,8 @@ def compare_sdc(mode, sdc_path, source_path, delivered_path, rows, failures):
 
 def main():
     parser = argparse.ArgumentParser(description="Compare the hand-off views with sign-off.")
-    parser.add_argument("--timing", nargs=4, action="append", default=[], metavar=("CORNER", "ARRIVAL", "LIBERTY", "SIGNOFF_TSV"),
-                        help="ARRIVAL is late where the view gives the latest clock-to-output and the tool's hold, early where it gives the earliest and the derated hold")
+    parser.add_argument("--timing", nargs=4, action="append", default=[], metavar=("CORNER", "MODE", "LIBERTY", "SIGNOFF_TSV"),
+                        help="a view of one corner (ss or ff) and mode, and sign-off's port timing in that mode and corner from scripts/port_timing.tcl")
     parser.add_argument("--lef")
     parser.add_argument("--pins", help="database ports from scripts/handoff_pins.tcl")
     parser.add_argument("--release-lef", help="the LEF of release 1.0")
@@ -378,9 +388,9 @@ def main():
     args = parser.parse_args()
 
     sections = args.only.split(",")
-    for corner, arrival, *_ in args.timing:
-        if arrival not in ARRIVALS:
-            parser.error(f"the {corner} view's arrival is {arrival}, neither early nor late")
+    for corner, *_ in args.timing:
+        if corner not in ("ss", "ff"):
+            parser.error(f"the corner is {corner}, neither ss nor ff")
     rows, failures = [], []
     jobs = []
     if "timing" in sections:

@@ -1,7 +1,7 @@
 include = ["signoff/ibadan_cfr.limits.toml", "signoff/ibadan_cfr.design.toml"]
 name = "ibadan_cfr-metal"
 
-# Release 1.2, made in metal on the release 1.1 base that make base builds from the release commit. Equivalence compares the revision with the resynthesised RTL of main.
+# Release 1.2, made in metal on the release 1.1 base that make base builds from the release commit, with the views of release 1.3. Equivalence compares the revision with the resynthesised RTL of main.
 [files]
 synth = "build/metal_synth/results/asap7/ibadan_cfr/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/ibadan_cfr/metal/6_final.odb"
@@ -18,8 +18,9 @@ reason = "the change is made in spare cells that stand in the base; their connec
 committed = "handoff/ibadan_cfr.lef"
 built = "build/handoff_metal/ibadan_cfr.lef"
 
+# Release 1.3 renews the Liberty views of both modes. The SDC files are release 1.2's.
 [[rebuilt]]
-committed = "handoff/release_1_2/ibadan_cfr_*.lib"
+committed = "handoff/release_1_3/ibadan_cfr_*.lib"
 built = "build/handoff_metal/ibadan_cfr_*.lib"
 
 [[rebuilt]]
