@@ -222,3 +222,50 @@ named by their ``+test`` argument.
        say that their branch was not kept.
      - ``make check-refs`` in CI, which resolves every commit, tag and branch
        that the README and records name, and ``check-refs-case``
+   * - R20
+     - The timing model was written without the SDC's 5% derate, so the SS
+       view's input setup constraints and clock-to-output times were 14 to
+       32 ps less strict than sign-off's on the sample and APB ports. A chip
+       path from the interpolator that met the view with 10 ps to spare
+       missed the block's own budget.
+     - high
+     - Every arc of the four views is set from sign-off's own paths in its
+       mode and corner, with the derates, the port drivers and the loads,
+       and each clock-to-output table holds sign-off's figure at every load
+       point and at the budget load.
+     - ``make check-views``, which holds every arc to sign-off's port timing
+       within 0.5 ps and never kinder, and its case
+       ``check-handoff-release-1-2-case``, which must fail on release 1.2's
+       committed SS view (run r13)
+   * - R21
+     - The views covered ``func`` only, so ``scan_in``, ``scan_out`` and
+       ``scan_en`` had no arcs and the chip's shift timing of 16 instances
+       had nothing to time the chain hops and the ``scan_en`` fan-out
+       against.
+     - medium
+     - SS and FF views of the ``shift`` mode from ``shift.sdc``, with the
+       same treatment as the ``func`` views.
+     - ``make check-views`` on the two shift views, and
+       ``check-handoff-scan-case``, which removes the setup arc of
+       ``scan_in[0]`` from a copy and must fail (run r13)
+   * - R22
+     - Release 1.2's run executed the base and the revision as separate make
+       steps while two Makefile faults were fixed, so the README's claim that
+       one ``make signoff`` reproduces both releases rested on no run.
+     - medium
+     - The release run is one ``make signoff`` in a fresh clone, started
+       before any change in the session.
+     - run r13, whose log, time and verdicts are compared with the README in
+       its record
+   * - R23
+     - Release 1.1's SDC writer lists the RAM derates in pointer order, so the
+       base's ``rebuilt`` check failed in some runs and passed in others, and
+       ``make signoff`` ended OPEN or PASS by chance.
+     - low
+     - The base's SDC views are written by the ordering writer from the
+       base's own database and constraints. No mask, netlist or other view of
+       the base changes.
+     - ``base:sdc_repeat`` in ``make signoff``: three runs of the writer on
+       the base's database give files byte-identical to release 1.1's, and a
+       copy with two derate lines swapped must fail; the base's ``rebuilt``
+       check in run r13
