@@ -39,7 +39,7 @@ ci: model-test bench bench-base mutants place check-place early check-floorplan 
 # Every check runs even when an earlier one fails. A failing own check whose key stands in signoff/pending counts as open, as signoff counts its own rows.
 SIGNOFF_RECORD ?=
 
-.PHONY: signoff-base signoff-metal
+.PHONY: signoff-base signoff-metal signoff-metal-own
 signoff: signoff-base signoff-metal
 
 # The base's view check reads release 1.0's LEF from this clone's history.
@@ -84,7 +84,7 @@ base-sdc-repeat-case:
 METAL_SIGNOFF_OUT = build/signoff/ibadan_cfr_metal
 METAL_LOGS = build/signoff/metal
 METAL_OWN_CHECKS = release_layers:metal-release release_layers_case:metal-release-case scan_shift:scan-shift-case scan_link:scan-shift-link-case xprop:xprop final_layout:check-final clock_tree:clock-report slvt_share:slvt-share handoff_views:check-views spares:spare-report spares_untied:spare-report-untied-case scan_en:scan-en-signoff
-METAL_OWN_SETTINGS = ECO_RESULTS=$(METAL_RESULTS) SCAN_RESULTS=$(METAL_RESULTS) XPROP_NETLIST=$(METAL_RESULTS)/6_final.v \
+METAL_OWN_SETTINGS = METAL_RESULTS=$(METAL_RESULTS) ECO_RESULTS=$(METAL_RESULTS) SCAN_RESULTS=$(METAL_RESULTS) XPROP_NETLIST=$(METAL_RESULTS)/6_final.v \
   HANDOFF_DIR=$(CURDIR)/build/handoff_metal HANDOFF_PARASITICS=$(CURDIR)/$(METAL_SIGNOFF_OUT)/parasitics \
   SIGNOFF_PARASITICS=$(CURDIR)/$(METAL_SIGNOFF_OUT)/parasitics FLOW_BUILD=$(FLOW_BUILD)/metal_checks VERIFY_BUILD=build/verify_metal
 
@@ -97,6 +97,12 @@ signoff-metal: base
 	signoff run signoff/ibadan_cfr_metal.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(METAL_SIGNOFF_OUT) | tee $(METAL_LOGS)/run.log || status=1; \
 	$(MAKE) --no-print-directory metal-masks > $(METAL_LOGS)/masks.log 2>&1 || { echo "FAIL  metal:masks  ($(METAL_LOGS)/masks.log)"; status=1; }; \
 	$(MAKE) --no-print-directory metal-flop-slack FLOP_PARASITICS=$(CURDIR)/$(METAL_SIGNOFF_OUT)/parasitics > $(METAL_LOGS)/flop_slack.log 2>&1 || { echo "FAIL  metal:flop_slack  ($(METAL_LOGS)/flop_slack.log)"; status=1; }; \
+	$(MAKE) --no-print-directory signoff-metal-own || status=1; \
+	exit $$status
+
+# the own checks on the revision, alone (METAL_OWN_CHECKS can name some of them)
+signoff-metal-own:
+	mkdir -p $(METAL_LOGS) $(FLOW_BUILD)/metal_checks
 	for entry in $(METAL_OWN_CHECKS); do \
 	  key=$${entry%%:*}; target=$${entry#*:}; \
 	  if $(MAKE) --no-print-directory $$target $(METAL_OWN_SETTINGS) > $(METAL_LOGS)/$$key.log 2>&1; then \
@@ -104,8 +110,7 @@ signoff-metal: base
 	  elif grep -q "^metal:$$key " signoff/pending; then \
 	    echo "OPEN  metal:$$key  ($(METAL_LOGS)/$$key.log)"; \
 	  else \
-	    echo "FAIL  metal:$$key  ($(METAL_LOGS)/$$key.log)"; status=1; \
+	    echo "FAIL  metal:$$key  ($(METAL_LOGS)/$$key.log)"; \
 	  fi; \
-	done | tee $(METAL_LOGS)/own.log; \
-	grep -q '^FAIL' $(METAL_LOGS)/own.log && status=1; \
-	exit $$status
+	done | tee $(METAL_LOGS)/own.log
+	! grep -q '^FAIL' $(METAL_LOGS)/own.log
