@@ -743,9 +743,9 @@ are release 1.1's, and M1 to M5 and V1 to V4 change (Ibadan-CFR release 1.2,
 Masks). Its LEF, slice plan and slots are release 1.1's, and its Liberty and
 SDC files are in ``handoff/release_1_2/``. The new flop adds an 85th
 ``apb_clk`` clock pin, 297.1 ps late at SS, and the APB ports' reference pin
-in the delivered SDC moves to ``u_bridge.req_addr_held[2]``. Release 1.3 is release
-1.2's layout with new Liberty views of both modes, in ``handoff/release_1_3/``
-(see Timing views). Its SDC files are release 1.2's. The other figures in
+in the delivered SDC moves to ``u_bridge.req_addr_held[2]``. Release 1.3
+is release 1.2's layout with new Liberty views of both modes, in
+``handoff/release_1_3/`` (see Timing views). Its SDC files are release 1.2's. The other figures in
 this document are release 1.1's (r11). Release 1.2's sign-off figures against
 them are in ``runs/r12_release_1_2.rst``.
 

@@ -9,8 +9,8 @@ Figures that rest on the RAM macros' typical-only views are estimates.
 (``ibadan_cfr-metal``) and is written by
 ``make signoff SIGNOFF_RECORD=--record``; signoff's ``record`` check compares
 later runs with it. A release is named by its commit on main, since the
-repository keeps no tags: release 1.0 is 2ee8639, release 1.1 is 8f5d4b9 and
-release 1.2 is 95e5e61.
+repository keeps no tags: release 1.0 is 2ee8639, release 1.1 is 8f5d4b9,
+release 1.2 is 95e5e61 and release 1.3 is 95622ce.
 
 .. list-table::
    :header-rows: 1
@@ -234,6 +234,44 @@ release 1.2 is 95e5e61.
      - 95e5e61, the r12 clone
      - 4
      - ``signoff run --release`` on the r12 revision, SIGNOFF PASS
+     - +18.3 (met)
+     - 0
+     - +17.7 func FF, +17.2 shift FF
+     - 0
+     - 0
+     - 56,536 (13 spares used)
+     - 6,764 (cells)
+   * - r13 base
+     - 8f5d4b9 (release 1.1's files from history), a clean clone of main
+       at e5b5cde, brought forward to f1729e6
+     - 4
+     - release 1.1's flow to its ECO database, 0 of 43 layers off its
+       digest; release 1.1's sign-off at its record passes in both runs,
+       the second with the SDC views by the ordering writer
+     - +18.3 (met)
+     - 0
+     - +17.7 func FF, +17.7 shift FF
+     - 0
+     - 0
+     - 56,536
+     - 6,764 (cells)
+   * - r13
+     - e5b5cde, then f1729e6 and 95622ce (release 1.3 views)
+     - 4
+     - release 1.2's revision rebuilt, 0 of 43 layers off release 1.2's
+       digest, netlist equal; four Liberty views from sign-off's paths;
+       sign-off and ``--release`` pass, own checks pass
+     - +18.3 (met)
+     - 0
+     - +17.7 func FF, +17.2 shift FF
+     - 0
+     - 0
+     - 56,536 (13 spares used)
+     - 6,764 (cells)
+   * - release 1.3
+     - 95622ce, the r13 clone
+     - 4
+     - ``signoff run --release`` on r13, SIGNOFF PASS
      - +18.3 (met)
      - 0
      - +17.7 func FF, +17.2 shift FF
