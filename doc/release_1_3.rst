@@ -276,7 +276,11 @@ built ones (byte-identical), the SDC files to release 1.2's and the LEF,
 slice plan and slots to release 1.1's. Release 1.1's configuration on the
 rebuilt base passed every check, ``rebuilt`` among them, with its SDC views
 written by the ordering writer, and ``signoff/pending`` is empty. Every
-sign-off figure of the revision equals r12's. OWN_CHECKS_SENTENCE The lock
+sign-off figure of the revision equals r12's. Every own check of the revision passed at 95622ce (``make
+signoff-metal-own``): release 1.2's layers and netlist with their case, scan
+shift with its two failing cases, four-state reset, final layout, clock
+report, SLVT share, the view check with its five failing cases, the spare
+report with its untied case and ``scan_en`` at SS and FF. The lock
 was compared in the working checkout beside the locked limits (``signoff
 lock``: LOCK PASS), since a clone has no copy of them beside it.
 

@@ -34,8 +34,11 @@ fixed, and the revision's own checks then ran again alone.
      - SIGNOFF PASS ibadan_cfr-metal: 30 passed
    * - ``make signoff-metal-own``
      - 95622ce (own checks given the revision's results path)
-     - OWN_TIME
-     - OWN_OUTCOME
+     - 25 min
+     - every own check of the revision passed: release_layers and its
+       case, scan shift and link, four-state reset, final layout, clock
+       report, SLVT share, view check with its five cases, spares and the
+       untied case, ``scan_en``
 
 The release run
 ---------------
