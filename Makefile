@@ -3,12 +3,16 @@ SHELL := bash
 PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/ibadan_cfr.toml
 SIGNOFF_CORES ?= 8
+BENCH_OUT ?= build/signoff/bench
 
 include flow/flow.mk
 include flow/verify.mk
 include flow/base.mk
 include flow/metal.mk
 include flow/refs.mk
+include flow/grade.mk
+include flow/cases.mk
+include flow/wrapper.mk
 
 .PHONY: model-test cases bench bench-base mutants ci signoff
 
@@ -21,7 +25,7 @@ cases:
 
 # function checks
 bench:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out $(BENCH_OUT)
 
 # release 1.1's bench on its own RTL, from the release commit
 bench-base: base-tree
@@ -31,8 +35,12 @@ mutants:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only mutants,coverage --out build/signoff/mutants
 
 # continuous integration
-ci: model-test bench bench-base mutants place check-place early check-floorplan check-floorplan-case check-widths check-widths-case xprop scan-shift check-gated-clocks check-gated-clocks-case check-refs check-refs-case
-	@echo "ci: 17 passed, 0 failed"
+ci: model-test bench bench-base mutants place check-place early check-floorplan check-floorplan-case check-widths check-widths-case xprop scan-shift check-gated-clocks check-gated-clocks-case check-refs check-refs-case ci-grade
+	@echo "ci: 22 passed, 0 failed"
+
+# the 983.04 MHz grade: lock, design and bench at its period with the old reset case refused, then its placement and the early check
+.PHONY: ci-grade
+ci-grade: grade-bench bench-old-reset-case grade-place grade-check-place grade-early
 
 # full sign-off
 # Release 1.1's base is built and signed off by its own commit's Makefile and configuration in build/base, at its own record. Release 1.2 is then made on it in metal and signed off here. Once the base is built, make -j2 signoff runs the two side by side.

@@ -96,6 +96,22 @@ set core [$block getCoreArea]
 set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
 set centre_y [expr {([$core yMin] + [$core yMax]) / 2}]
 set ::register_nets [dict create [$clock_net getName] {}]
+
+# A grade may hang every gate of a branch's clip loop and loop filter on the tap of the branch's loop-stage gate, so that the settings and filter registers share the loop's clock down to the tap.
+set loop_quadrants [dict create]
+if {[env_var_exists_and_non_empty CLOCK_LOOP_TAP]} {
+  foreach iterm [$clock_net getITerms] {
+    set inst [$iterm getInst]
+    if {[regexp {^g_branch\[([0-9]+)\]\.u_clip_loop\.u_state_gate\.} [string map {\\ {}} [$inst getName]] -> branch]} {
+      lassign [centre $inst] x y
+      dict set loop_quadrants $branch [expr {($x >= $centre_x) + 2 * ($y >= $centre_y)}]
+    }
+  }
+  if {[dict size $loop_quadrants] != 2} {
+    utl::error FLW 930 "[dict size $loop_quadrants] loop-stage clock gates found, 2 expected"
+  }
+}
+
 set sum {}
 set gates {}
 set free {}
@@ -104,6 +120,9 @@ foreach iterm [$clock_net getITerms] {
   set inst [$iterm getInst]
   lassign [centre $inst] x y
   set quadrant [expr {($x >= $centre_x) + 2 * ($y >= $centre_y)}]
+  if {[regexp {^g_branch\[([0-9]+)\]\.u_clip_loop\.} [string map {\\ {}} [$inst getName]] -> branch] && [dict exists $loop_quadrants $branch]} {
+    set quadrant [dict get $loop_quadrants $branch]
+  }
   set weight 1
   if {[string match ICG* [[$inst getMaster] getName]]} {
     set gated [[$inst findITerm GCLK] getNet]

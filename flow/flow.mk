@@ -2,6 +2,7 @@ FLOW_BUILD ?= $(CURDIR)/build/flow
 FLOW_CONFIG := $(CURDIR)/flow/config.mk
 FLOW_RESULTS = $(FLOW_BUILD)/results/asap7/ibadan_cfr/base
 FLOW_CORES = 8
+CONSTRAINTS ?= constraints
 
 # DFFHQx4 has Q but no scan twin, so it is barred. The platform sets DONT_USE_CELLS itself, so the whole list goes on the command line.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
@@ -12,7 +13,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   NUM_CORES=$(FLOW_CORES) \
   DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
-.PHONY: synth floorplan place cts route final flow-clean
+.PHONY: synth floorplan place cts grt route final flow-clean
 synth:
 	$(ORFS) synth
 
@@ -24,6 +25,9 @@ place:
 
 cts:
 	$(ORFS) cts
+
+grt:
+	$(ORFS) grt
 
 route:
 	$(ORFS) route
@@ -47,13 +51,13 @@ $(FLOW_RESULTS)/6_final.gds:
 
 ECO_SETUP_MARGIN = 10
 
-$(ECO_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.gds flow/eco_hold.tcl flow/eco_setup.tcl constraints/shift.sdc constraints/func.sdc
+$(ECO_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.gds flow/eco_hold.tcl flow/eco_setup.tcl $(CONSTRAINTS)/shift.sdc $(CONSTRAINTS)/func.sdc
 	mkdir -p $(ECO_RESULTS)
 	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(FLOW_RESULTS)/chains.tsv $(FLOW_RESULTS)/chains_summary.tsv $(FLOW_RESULTS)/slice_slots.tsv $(FLOW_RESULTS)/spares.tsv $(ECO_RESULTS)/
-	ECO_ODB=$(FLOW_RESULTS)/6_final.odb ECO_SPEF=$(FLOW_RESULTS)/6_final.spef ECO_SDC=$(CURDIR)/constraints/shift.sdc ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	ECO_ODB=$(FLOW_RESULTS)/6_final.odb ECO_SPEF=$(FLOW_RESULTS)/6_final.spef ECO_SDC=$(CURDIR)/$(CONSTRAINTS)/shift.sdc ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	  $(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=6_0_eco run
-	ECO_ODB=$(ECO_RESULTS)/6_1_fill.odb ECO_SPEF=$(FLOW_RESULTS)/6_final.spef ECO_SDC=$(CURDIR)/constraints/func.sdc ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	ECO_ODB=$(ECO_RESULTS)/6_1_fill.odb ECO_SPEF=$(FLOW_RESULTS)/6_final.spef ECO_SDC=$(CURDIR)/$(CONSTRAINTS)/func.sdc ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 	  $(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/eco_setup.tcl RUN_LOG_NAME_STEM=6_0_eco_setup run
 	$(ORFS) FLOW_VARIANT=eco do-6_report
 	$(ORFS) FLOW_VARIANT=eco do-gds
@@ -99,7 +103,7 @@ check-widths-case:
 .PHONY: check-widths check-widths-case
 
 early:
-	signoff run signoff/ibadan_cfr.toml --early $(FLOW_RESULTS)/3_place.odb --out build/signoff/ibadan_cfr.early
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.odb --out build/signoff/$(basename $(notdir $(SIGNOFF_CONFIG))).early
 
 # scan chains
 # The case drops one flop from the recorded order of chain 3, so the trace of the placed chains must disagree with it.
@@ -122,7 +126,7 @@ check-final:
 # clock tree
 CLOCK_STAGE ?= 6_final
 CLOCK_RESULTS ?= $(ECO_RESULTS)
-CLOCK_REPORT = CLOCK_ODB=$(CLOCK_RESULTS)/$(CLOCK_STAGE).odb CLOCK_SDC=constraints/func.sdc CLOCK_SPEF=$(CLOCK_RESULTS)/$(CLOCK_STAGE).spef \
+CLOCK_REPORT = CLOCK_ODB=$(CLOCK_RESULTS)/$(CLOCK_STAGE).odb CLOCK_SDC=$(CONSTRAINTS)/func.sdc CLOCK_SPEF=$(CLOCK_RESULTS)/$(CLOCK_STAGE).spef \
   openroad -no_splash -exit scripts/clock_report.tcl
 
 clock-report:
@@ -148,7 +152,7 @@ SCAN_EN_CORNER ?= ss
 SCAN_EN_RESULTS ?= $(ECO_RESULTS)
 SCAN_EN_SPEF ?= $(SCAN_EN_RESULTS)/6_final.spef
 SCAN_EN_CASE = tests/cases/scan_en_late.sdc
-SCAN_EN_REPORT = SCAN_EN_ODB=$(SCAN_EN_RESULTS)/6_final.odb SCAN_EN_SDC=constraints/shift.sdc SCAN_EN_SPEF=$(SCAN_EN_SPEF) SCAN_EN_CORNER=$(SCAN_EN_CORNER) \
+SCAN_EN_REPORT = SCAN_EN_ODB=$(SCAN_EN_RESULTS)/6_final.odb SCAN_EN_SDC=$(CONSTRAINTS)/shift.sdc SCAN_EN_SPEF=$(SCAN_EN_SPEF) SCAN_EN_CORNER=$(SCAN_EN_CORNER) \
   openroad -no_splash -exit scripts/scan_en_report.tcl
 
 scan-en-report:
@@ -227,7 +231,7 @@ layout-png:
 HANDOFF_DIR = $(CURDIR)/build/handoff
 HANDOFF_INPUTS = $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.spef
 HANDOFF = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_ODB=$(ECO_RESULTS)/6_final.odb HANDOFF_SPEF=$(ECO_RESULTS)/6_final.spef
-FUNC_SDC_FILE = $(CURDIR)/constraints/func.sdc
+FUNC_SDC_FILE = $(CURDIR)/$(CONSTRAINTS)/func.sdc
 HANDOFF_VIEWS = func_ss func_ff shift_ss shift_ff
 HANDOFF_PARTS = $(addprefix handoff-,$(HANDOFF_VIEWS)) handoff-func handoff-shift
 
@@ -247,10 +251,10 @@ handoff: $(HANDOFF_PARTS)
 # The timing model gives the arcs. Its tables are then set from sign-off's paths in the same mode and corner, on the same parasitics: the port timing session reads the SDC as sign-off does, drivers and derates included, and times each output at every load point of its table.
 $(addprefix handoff-,$(HANDOFF_VIEWS)): handoff-%: $(HANDOFF_INPUTS)
 	mkdir -p $(HANDOFF_DIR)/model
-	$(HANDOFF) HANDOFF_SDC=$(CURDIR)/constraints/$(call view_mode,$*).sdc HANDOFF_MODE=$(call view_mode,$*) HANDOFF_CORNER=$(call view_corner,$*) \
+	$(HANDOFF) HANDOFF_SDC=$(CURDIR)/$(CONSTRAINTS)/$(call view_mode,$*).sdc HANDOFF_MODE=$(call view_mode,$*) HANDOFF_CORNER=$(call view_corner,$*) \
 	  openroad -no_splash -exit flow/handoff.tcl > $(HANDOFF_DIR)/model/$*.log
 	PORT_CORNER=$(call view_corner,$*) PORT_ODB=$(ECO_RESULTS)/6_final.odb PORT_SPEF=$(ECO_RESULTS)/6_final.spef \
-	  PORT_SDC=$(CURDIR)/constraints/$(call view_mode,$*).sdc PORT_VIEW=$(HANDOFF_DIR)/model/$(call view_lib,$*) \
+	  PORT_SDC=$(CURDIR)/$(CONSTRAINTS)/$(call view_mode,$*).sdc PORT_VIEW=$(HANDOFF_DIR)/model/$(call view_lib,$*) \
 	  PORT_OUT=$(HANDOFF_DIR)/model/$*_timing.tsv openroad -no_splash -exit scripts/port_timing.tcl > $(HANDOFF_DIR)/model/$*_timing.log
 	python3 scripts/handoff_liberty.py $(HANDOFF_DIR)/model/$(call view_lib,$*) $(HANDOFF_DIR)/model/$*_timing.tsv \
 	  $(call view_corner,$*) $(call view_mode,$*) $(HANDOFF_DIR)/$(call view_lib,$*)
@@ -258,7 +262,7 @@ $(addprefix handoff-,$(HANDOFF_VIEWS)): handoff-%: $(HANDOFF_INPUTS)
 # SDC of each mode with the port budgets' reference pins written out
 handoff-func handoff-shift: handoff-%: $(HANDOFF_INPUTS)
 	mkdir -p $(HANDOFF_DIR)
-	$(HANDOFF) HANDOFF_SDC=$(CURDIR)/constraints/$*.sdc HANDOFF_OUT=$(HANDOFF_DIR)/$*.sdc openroad -no_splash -exit scripts/handoff_sdc.tcl
+	$(HANDOFF) HANDOFF_SDC=$(CURDIR)/$(CONSTRAINTS)/$*.sdc HANDOFF_OUT=$(HANDOFF_DIR)/$*.sdc openroad -no_splash -exit scripts/handoff_sdc.tcl
 
 # views against sign-off
 # Sign-off's per-corner parasitics are read from HANDOFF_PARASITICS, the views from HANDOFF_DIR and the database from ECO_RESULTS.
@@ -280,7 +284,7 @@ check-handoff: $(HANDOFF_CHECK_PARTS)
 $(addprefix check-handoff-,$(HANDOFF_VIEWS)): check-handoff-%:
 	mkdir -p $(HANDOFF_CHECK_DIR)
 	PORT_CORNER=$(call view_corner,$*) PORT_ODB=$(ECO_RESULTS)/6_final.odb PORT_SPEF=$(HANDOFF_PARASITICS)/$(subst ss,SS,$(subst ff,FF,$(call view_corner,$*))).spef \
-	  PORT_SDC=$(CURDIR)/constraints/$(call view_mode,$*).sdc PORT_VIEW=$(HANDOFF_DIR)/$(call view_lib,$*) \
+	  PORT_SDC=$(CURDIR)/$(CONSTRAINTS)/$(call view_mode,$*).sdc PORT_VIEW=$(HANDOFF_DIR)/$(call view_lib,$*) \
 	  PORT_OUT=$(HANDOFF_CHECK_DIR)/signoff_$*.tsv openroad -no_splash -exit scripts/port_timing.tcl > $(HANDOFF_CHECK_DIR)/signoff_$*.log
 
 check-handoff-pins:
@@ -297,7 +301,7 @@ check-handoff-release:
 # port slacks from the source SDC on the database, and from the delivered SDC in a plain sta session on the delivered netlist
 check-handoff-func check-handoff-shift: check-handoff-%:
 	mkdir -p $(HANDOFF_CHECK_DIR)
-	HANDOFF_ODB=$(ECO_RESULTS)/6_final.odb HANDOFF_SPEF=$(HANDOFF_DIR)/ibadan_cfr.spef HANDOFF_SDC=$(CURDIR)/constraints/$*.sdc \
+	HANDOFF_ODB=$(ECO_RESULTS)/6_final.odb HANDOFF_SPEF=$(HANDOFF_DIR)/ibadan_cfr.spef HANDOFF_SDC=$(CURDIR)/$(CONSTRAINTS)/$*.sdc \
 	  HANDOFF_OUT=$(HANDOFF_CHECK_DIR)/$*_source.tsv openroad -no_splash -exit scripts/handoff_slacks.tcl > $(HANDOFF_CHECK_DIR)/$*_source.log
 	HANDOFF_NETLIST=$(HANDOFF_DIR)/ibadan_cfr.v HANDOFF_SPEF=$(HANDOFF_DIR)/ibadan_cfr.spef HANDOFF_SDC=$(HANDOFF_DIR)/$*.sdc \
 	  HANDOFF_OUT=$(HANDOFF_CHECK_DIR)/$*_delivered.tsv sta -no_splash -exit scripts/handoff_slacks.tcl > $(HANDOFF_CHECK_DIR)/$*_delivered.log
@@ -355,3 +359,14 @@ check-handoff-scan-case:
 	grep -qF 'FAIL timing shift ss: setup rise of $(HANDOFF_SCAN_PIN) against apb_clk is missing in the view' $(HANDOFF_CHECK_DIR)/scan_arc_removed.log
 	grep -qF 'FAIL timing shift ss: setup fall of $(HANDOFF_SCAN_PIN) against apb_clk is missing in the view' $(HANDOFF_CHECK_DIR)/scan_arc_removed.log
 	@echo "the timing comparison fails on a shift view without the setup arc of $(HANDOFF_SCAN_PIN), as it must"
+
+# setup by path class
+# CLASS_STAGE names a database of the flow; after the tree its clock is propagated on estimated wires.
+CLASS_STAGE ?= 3_place
+path-classes:
+	CLASS_ODB=$(FLOW_RESULTS)/$(CLASS_STAGE).odb CLASS_SDC=$(CURDIR)/$(CONSTRAINTS)/func.sdc CLASS_CORNER=ss \
+	  CLASS_PROPAGATED=$(if $(filter 1_% 2_% 3_%,$(CLASS_STAGE)),0,1) CLASS_OUT=$(FLOW_BUILD)/classes/$(CLASS_STAGE).tsv \
+	  openroad -no_splash -exit -threads 4 scripts/path_classes.tcl > $(FLOW_BUILD)/classes_$(CLASS_STAGE).log
+	column -t -s '	' $(FLOW_BUILD)/classes/$(CLASS_STAGE).tsv | cut -c1-120
+
+.PHONY: path-classes

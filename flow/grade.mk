@@ -1,0 +1,44 @@
+# 983.04 MHz grade
+# The grade runs the same flow, checks and views as the 921.6 MHz block, with its own settings, constraints and build folder. make grade-TARGET runs any target of this Makefile that way, for example grade-place, grade-eco or grade-early.
+GRADE_BUILD = $(CURDIR)/build/grade_983
+GRADE_CONFIG = signoff/ibadan_cfr_983.toml
+GRADE_SIGNOFF_OUT = build/signoff/ibadan_cfr_983
+GRADE_RESULTS = $(GRADE_BUILD)/flow/results/asap7/ibadan_cfr/eco
+GRADE_SETTINGS = FLOW_BUILD=$(GRADE_BUILD)/flow FLOW_CONFIG=$(CURDIR)/flow/grade_983/config.mk CONSTRAINTS=constraints/grade_983 \
+  SIGNOFF_CONFIG=$(GRADE_CONFIG) BENCH_OUT=build/signoff/bench_983 \
+  HANDOFF_DIR=$(GRADE_BUILD)/handoff HANDOFF_CHECK_DIR=$(GRADE_BUILD)/handoff_check \
+  HANDOFF_PARASITICS=$(CURDIR)/$(GRADE_SIGNOFF_OUT)/parasitics SIGNOFF_PARASITICS=$(CURDIR)/$(GRADE_SIGNOFF_OUT)/parasitics \
+  WRAPPER_DIR=$(GRADE_BUILD)/wrapper_check VERIFY_BUILD=$(GRADE_BUILD)/verify
+
+grade-%:
+	$(MAKE) --no-print-directory $* $(GRADE_SETTINGS)
+
+# sign-off of the grade
+# The views are built first, because sign-off holds the committed ones to them. Every own check runs even when an earlier one fails.
+GRADE_LOGS = build/signoff/grade_983
+GRADE_OWN_CHECKS = scan_shift:scan-shift-case xprop:xprop final_layout:check-final clock_tree:clock-report slvt_share:slvt-share handoff_views:check-views wrapper_views:check-wrapper wrapper_case:check-wrapper-case spares:spare-report spares_untied:spare-report-untied-case scan_en:scan-en-signoff
+GRADE_OWN_SETTINGS = $(GRADE_SETTINGS) SCAN_RESULTS=$(GRADE_RESULTS) XPROP_NETLIST=$(GRADE_RESULTS)/6_final.v
+
+.PHONY: signoff-983 signoff-983-own
+signoff-983:
+	$(MAKE) --no-print-directory grade-eco
+	mkdir -p $(GRADE_LOGS)
+	$(MAKE) --no-print-directory -j4 grade-handoff > $(GRADE_LOGS)/handoff.log 2>&1
+	status=0; \
+	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(GRADE_SIGNOFF_OUT) | tee $(GRADE_LOGS)/run.log || status=1; \
+	$(MAKE) --no-print-directory signoff-983-own || status=1; \
+	exit $$status
+
+signoff-983-own:
+	mkdir -p $(GRADE_LOGS)
+	for entry in $(GRADE_OWN_CHECKS); do \
+	  key=$${entry%%:*}; target=$${entry#*:}; \
+	  if $(MAKE) --no-print-directory $$target $(GRADE_OWN_SETTINGS) > $(GRADE_LOGS)/$$key.log 2>&1; then \
+	    echo "PASS  grade_983:$$key"; \
+	  elif grep -q "^grade_983:$$key " signoff/pending; then \
+	    echo "OPEN  grade_983:$$key  ($(GRADE_LOGS)/$$key.log)"; \
+	  else \
+	    echo "FAIL  grade_983:$$key  ($(GRADE_LOGS)/$$key.log)"; \
+	  fi; \
+	done | tee $(GRADE_LOGS)/own.log
+	! grep -q '^FAIL' $(GRADE_LOGS)/own.log
