@@ -43,12 +43,12 @@ ci: model-test bench bench-base mutants place check-place early check-floorplan 
 ci-grade: grade-bench bench-old-reset-case grade-place grade-check-place grade-early
 
 # full sign-off
-# Release 1.1's base is built and signed off by its own commit's Makefile and configuration in build/base, at its own record. Release 1.2 is then made on it in metal and signed off here. Once the base is built, make -j2 signoff runs the two side by side.
+# Release 1.1's base is built and signed off by its own commit's Makefile and configuration in build/base, at its own record. Release 1.2 is then made on it in metal and signed off here, and the 983.04 MHz grade is built and signed off in build/grade_983 (flow/grade.mk). make -j3 signoff builds the base and the grade side by side, and then runs the three sign-offs side by side.
 # Every check runs even when an earlier one fails. A failing own check whose key stands in signoff/pending counts as open, as signoff counts its own rows.
 SIGNOFF_RECORD ?=
 
 .PHONY: signoff-base signoff-metal signoff-metal-own
-signoff: signoff-base signoff-metal
+signoff: signoff-base signoff-metal signoff-983
 
 # The base's view check reads release 1.0's LEF from this clone's history.
 # Release 1.1's own SDC writer lists the RAMs' derates in the order of their addresses, which changes from run to run, so its rebuilt check passed or failed by chance. The base's SDC views are therefore written by this tree's writer, which keeps the libraries' reading order, from the base's own database and constraints, and the release's sign-off then runs with its SDC step left out (HANDOFF_PARTS names its other views). No mask, netlist or other view of the base is touched.
@@ -122,3 +122,10 @@ signoff-metal-own:
 	  fi; \
 	done | tee $(METAL_LOGS)/own.log
 	! grep -q '^FAIL' $(METAL_LOGS)/own.log
+
+# release 1.3's committed views in the wrapper check
+# They fail it by up to 2.1 ps at SS and 4.7 ps on dsp_rst_n in shift (run r17), because their input pins carry one capacitance where sign-off's early analysis sees less. The views are released, so this stays a listed miss and is no own check of the revision.
+.PHONY: wrapper-release-1-3
+wrapper-release-1-3:
+	$(MAKE) --no-print-directory check-wrapper ECO_RESULTS=$(METAL_RESULTS) WRAPPER_VIEWS_DIR=$(CURDIR)/handoff/release_1_3 \
+	  WRAPPER_PARASITICS=$(CURDIR)/$(METAL_SIGNOFF_OUT)/parasitics WRAPPER_DIR=$(CURDIR)/build/wrapper_release_1_3

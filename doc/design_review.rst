@@ -269,3 +269,63 @@ named by their ``+test`` argument.
        the base's database give files byte-identical to release 1.1's, and a
        copy with two derate lines swapped must fail; the base's ``rebuilt``
        check in run r13
+   * - R24
+     - The view check held the Liberty tables to figures from the same
+       port-timing script that wrote them, so a fault in that script (a wrong
+       reference clock, a load on the wrong pin, a derate from the wrong
+       corner) would enter the view and its check alike.
+     - medium
+     - A second check that shares no code with the writer: each view is
+       linked into a wrapper and timed in OpenSTA with the SDC's budget
+       drivers, loads and external delays, and every port's setup and hold
+       slack must lie within 1 ps of sign-off's in that mode and corner.
+     - ``make check-wrapper`` with its case ``check-wrapper-case``, which
+       makes one hold constraint 5 ps kinder and must fail. On release 1.3's
+       views it fails by up to 2.1 ps at SS and 4.7 ps on ``dsp_rst_n``
+       (run r17), which the grade's views correct
+   * - R25
+     - The bench's cases counted dsp cycles at 1.085 ns, so at the faster
+       grade's 1.0172 ns the reset cases held ``dsp_rst_n`` for 38.65 ns,
+       under the 40 ns minimum, and the bench stopped.
+     - high
+     - The generator derives every count that stands for an interface time
+       at the shortest signed-off period, so one case set holds at both
+       grades. The grade has its own design file at 1.0172 ns.
+     - the bench at both periods on main's RTL (``make bench``,
+       ``make grade-bench``), and ``bench-old-reset-case``, which runs the
+       old reset case at 1.0172 ns and must fail
+   * - R26
+     - A change for the faster grade that breaks a released configuration
+       would be accepted under the locked pending row ``*``, and that
+       configuration would end OPEN with exit 0.
+     - medium
+     - The released configurations keep no pending row, and their verdicts
+       must stay SIGNOFF PASS.
+     - the release run's verdicts for ``ibadan_cfr`` (release 1.1) and
+       ``ibadan_cfr-metal`` (release 1.3) at the grade's commit
+   * - R27
+     - Settings, a slice plan or views written for the faster grade under
+       the released names would change what releases 1.1 to 1.3 read and
+       fail their verdicts.
+     - medium
+     - The grade has its own settings (``flow/grade_983/``), constraints
+       (``constraints/grade_983/``), configuration and build folder, and
+       its views go to ``handoff/release_2_0/``. Shared scripts gain only
+       switches that are off unless the grade sets them.
+     - the same release run
+   * - R28
+     - If setup stayed open, views claiming 983.04 MHz would carry only port
+       arcs, so a chip would pass its own timing while the clip loop inside
+       fails.
+     - medium
+     - Release 2.0 is made only on SIGNOFF PASS; otherwise the best database,
+       its record and the miss land, and no view is handed off as 983.04 MHz.
+     - ``signoff run signoff/ibadan_cfr_983.toml --release``
+   * - R29
+     - A register stage added at the ports or in the gain path to gain setup
+       stays within the requirements' 16 cycles but fails every bench run,
+       because the interface fixes the latency at exactly 12 cycles.
+     - low
+     - The grade adds no stage. Its RTL is release 1.2's.
+     - the locked bench's latency check on every run, on RTL, synthesised
+       and final netlists

@@ -427,6 +427,80 @@ ps of input delay and east outputs 490 ps of output delay, so the input and
 output port registers sit next to their pins. APB and scan ports have 5.0 ns
 each way on their clocks.
 
+983.04 MHz grade
+~~~~~~~~~~~~~~~~
+
+The faster grade runs the same RTL at a period of 1,017.2 ps, 67.8 ps less.
+Its overheads are those of the 921.6 MHz block, so the loss comes out of the
+logic and wire of the loop and tap-2 cones.
+
+.. list-table:: Loop budget at SS
+   :header-rows: 1
+
+   * - Part
+     - 1,085 ps
+     - 1,017.2 ps
+   * - clock-to-Q, ``SDFH``
+     - 77 to 87
+     - 77 to 87
+   * - setup, ``SDFH``
+     - 21 to 38
+     - 21 to 38
+   * - setup uncertainty
+     - 35
+     - 35
+   * - local skew and clock derate after CRPR
+     - about 20
+     - about 20
+   * - 5% late derate on the data path
+     - 45
+     - 42
+   * - logic and wire of the loop and tap-2 cones
+     - about 860
+     - about 795
+
+Release 1.2's layout, timed at 1,017.2 ps, misses by 49.5 ps at SS, and only
+in the loop and tap columns (run r14). Each class of path has its own cause
+and fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Worst at 1,017.2 ps
+     - Limited by
+     - Fix in the grade
+   * - loop
+     - -32.9 ps
+     - the first-tap sign and shift settings, which reach all 60 first-tap
+       bits of a branch through a buffer tree, on a clock that shares the
+       loop stage's only down to the tap
+     - timing repair at the grade's period, and every gate of a branch's
+       clip loop and loop filter on the tap of the loop stage's gate
+   * - tap 2
+     - -49.5 ps
+     - 25 levels of Booth products, carry-save tree and final adder, 30 ps
+       short already when placed at release 1.2's settings
+     - timing repair and cell choice at the grade's period, SLVT within the
+       35% share
+   * - taps 3 and up
+     - -46.1 ps
+     - RVT cells on 10 of 16 levels, and 63 ps of wire
+     - the same
+   * - ports, RAM paths, bridge
+     - +126.5 ps and more
+     - nothing at this period
+     - none
+
+The loop's own recursion has 83 ps to spare at 1,017.2 ps, and the wire part
+of every failing path is 55 to 74 ps of about 970. No class therefore needs
+a change of the RTL, the latency or the slice plan, and the grade keeps
+release 1.2's RTL, floorplan and slice plan. Its flow reads the grade's SDC
+from synthesis on, so that placement and every repair step work at
+1,017.2 ps. The tree builder's taps are otherwise chosen by the gate's place,
+which put branch 0's settings gate on the west tap while its loop stage
+took the east one.
+
 Spare cells
 -----------
 

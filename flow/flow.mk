@@ -258,6 +258,9 @@ $(addprefix handoff-,$(HANDOFF_VIEWS)): handoff-%: $(HANDOFF_INPUTS)
 	  PORT_OUT=$(HANDOFF_DIR)/model/$*_timing.tsv openroad -no_splash -exit scripts/port_timing.tcl > $(HANDOFF_DIR)/model/$*_timing.log
 	python3 scripts/handoff_liberty.py $(HANDOFF_DIR)/model/$(call view_lib,$*) $(HANDOFF_DIR)/model/$*_timing.tsv \
 	  $(call view_corner,$*) $(call view_mode,$*) $(HANDOFF_DIR)/$(call view_lib,$*)
+	$(if $(HANDOFF_PIN_RANGES),DRIVE_CORNER=$(call view_corner,$*) DRIVE_ODB=$(ECO_RESULTS)/6_final.odb DRIVE_SPEF=$(ECO_RESULTS)/6_final.spef \
+	  DRIVE_SDC=$(CURDIR)/$(CONSTRAINTS)/$(call view_mode,$*).sdc DRIVE_OUT=$(HANDOFF_DIR)/model/$*_drive.tsv openroad -no_splash -exit scripts/pin_drive.tcl > $(HANDOFF_DIR)/model/$*_drive.log && \
+	  python3 scripts/liberty_pin_ranges.py $(HANDOFF_DIR)/$(call view_lib,$*) $(HANDOFF_DIR)/model/$*_drive.tsv)
 
 # SDC of each mode with the port budgets' reference pins written out
 handoff-func handoff-shift: handoff-%: $(HANDOFF_INPUTS)

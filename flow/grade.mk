@@ -1,12 +1,12 @@
 # 983.04 MHz grade
-# The grade runs the same flow, checks and views as the 921.6 MHz block, with its own settings, constraints and build folder. make grade-TARGET runs any target of this Makefile that way, for example grade-place, grade-eco or grade-early.
+# The grade runs the same flow, checks and views as the 921.6 MHz block, with its own settings, constraints and build folder. Its views also get each input pin's early and late capacitance, so that a chip timing them meets sign-off's port slacks within 1 ps (R24). make grade-TARGET runs any target of this Makefile that way, for example grade-place, grade-eco or grade-early.
 GRADE_BUILD = $(CURDIR)/build/grade_983
 GRADE_CONFIG = signoff/ibadan_cfr_983.toml
 GRADE_SIGNOFF_OUT = build/signoff/ibadan_cfr_983
 GRADE_RESULTS = $(GRADE_BUILD)/flow/results/asap7/ibadan_cfr/eco
 GRADE_SETTINGS = FLOW_BUILD=$(GRADE_BUILD)/flow FLOW_CONFIG=$(CURDIR)/flow/grade_983/config.mk CONSTRAINTS=constraints/grade_983 \
   SIGNOFF_CONFIG=$(GRADE_CONFIG) BENCH_OUT=build/signoff/bench_983 \
-  HANDOFF_DIR=$(GRADE_BUILD)/handoff HANDOFF_CHECK_DIR=$(GRADE_BUILD)/handoff_check \
+  HANDOFF_DIR=$(GRADE_BUILD)/handoff HANDOFF_CHECK_DIR=$(GRADE_BUILD)/handoff_check HANDOFF_PIN_RANGES=1 \
   HANDOFF_PARASITICS=$(CURDIR)/$(GRADE_SIGNOFF_OUT)/parasitics SIGNOFF_PARASITICS=$(CURDIR)/$(GRADE_SIGNOFF_OUT)/parasitics \
   WRAPPER_DIR=$(GRADE_BUILD)/wrapper_check VERIFY_BUILD=$(GRADE_BUILD)/verify
 
@@ -16,7 +16,7 @@ grade-%:
 # sign-off of the grade
 # The views are built first, because sign-off holds the committed ones to them. Every own check runs even when an earlier one fails.
 GRADE_LOGS = build/signoff/grade_983
-GRADE_OWN_CHECKS = scan_shift:scan-shift-case xprop:xprop final_layout:check-final clock_tree:clock-report slvt_share:slvt-share handoff_views:check-views wrapper_views:check-wrapper wrapper_case:check-wrapper-case spares:spare-report spares_untied:spare-report-untied-case scan_en:scan-en-signoff
+GRADE_OWN_CHECKS = layers:digest-983 layers_case:digest-983-case scan_shift:scan-shift-case xprop:xprop final_layout:check-final clock_tree:clock-report slvt_share:slvt-share handoff_views:check-views wrapper_views:check-wrapper wrapper_case:check-wrapper-case spares:spare-report spares_untied:spare-report-untied-case scan_en:scan-en-signoff
 GRADE_OWN_SETTINGS = $(GRADE_SETTINGS) SCAN_RESULTS=$(GRADE_RESULTS) XPROP_NETLIST=$(GRADE_RESULTS)/6_final.v
 
 .PHONY: signoff-983 signoff-983-own
@@ -42,3 +42,24 @@ signoff-983-own:
 	  fi; \
 	done | tee $(GRADE_LOGS)/own.log
 	! grep -q '^FAIL' $(GRADE_LOGS)/own.log
+
+# layer digest of the grade
+# The committed digest is written from the grade's GDS by digest-983-write, and a rebuild must equal it on every layer. The case moves one register by one site in a copy of the GDS, so the comparison must fail.
+GRADE_DIGEST = handoff/release_2_0/layer_digest.tsv
+
+.PHONY: digest-983-write digest-983 digest-983-case
+digest-983-write:
+	$(LAYER_DIGEST) -rd gds=$(GRADE_RESULTS)/6_final.gds -rd out=$(GRADE_DIGEST)
+
+digest-983:
+	@test -f $(GRADE_RESULTS)/6_final.gds || { echo "FAIL digest: no grade GDS at $(GRADE_RESULTS)/6_final.gds"; exit 1; }
+	mkdir -p $(GRADE_BUILD)/digest
+	$(LAYER_DIGEST) -rd gds=$(GRADE_RESULTS)/6_final.gds -rd expect=$(GRADE_DIGEST) | tee $(GRADE_BUILD)/digest/grade.log
+	grep -q '^PASS digest' $(GRADE_BUILD)/digest/grade.log
+
+digest-983-case:
+	mkdir -p $(GRADE_BUILD)/digest
+	klayout -b -r scripts/move_cell.py -rd gds=$(GRADE_RESULTS)/6_final.gds -rd out=$(GRADE_BUILD)/digest/moved.gds > $(GRADE_BUILD)/digest/moved.log
+	! $(LAYER_DIGEST) -rd gds=$(GRADE_BUILD)/digest/moved.gds -rd expect=$(GRADE_DIGEST) > $(GRADE_BUILD)/digest/moved_compare.log
+	grep -q '^FAIL digest' $(GRADE_BUILD)/digest/moved_compare.log
+	@echo "the digest check fails on the grade with one cell moved, as it must"
