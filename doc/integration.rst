@@ -895,3 +895,80 @@ enables among the endpoints.
 Figures that rest on the RAMs' typical-only views are estimates: every
 timing path that starts or ends at a RAM, at SS and at FF, the RAM power and
 therefore the total power, the supply currents and the static drop.
+
+983.04 MHz grade
+----------------
+
+The faster grade, ``ibadan_cfr`` constrained with ``dsp_clk`` at 1,017.2 ps
+(level ``ibadan_cfr_983``), is a layout of its own with the same function,
+outline, pins and LEF as the 921.6 MHz block. Its ID register reads version
+3, as release 1.2 does, so software cannot tell the grades apart and need
+not. A chip takes either grade without a change of floorplan, pin
+assignment or routing to the block, and only its timing views and its
+``dsp_clk`` period change. Every other budget of this document holds as
+written, the port budgets included. The figures of the sections above belong
+to the 921.6 MHz block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - 983.04 MHz grade
+   * - LEF, slice plan, slice slots
+     - release 1.1's ``ibadan_cfr.lef``, ``slice_plan`` and
+       ``slice_slots.tsv``, byte for byte
+   * - Liberty
+     - ``handoff/release_2_0/ibadan_cfr_{ss,ff,shift_ss,shift_ff}.lib``
+   * - SDC
+     - ``handoff/release_2_0/func.sdc`` (``dsp_clk`` at 1,017.2 ps) and
+       ``shift.sdc``
+   * - GDS, netlist, SPEF
+     - built by ``make grade-handoff`` into ``build/grade_983/handoff/``;
+       the GDS is held to ``handoff/release_2_0/layer_digest.tsv``
+
+The grade's views differ from release 1.3's in their figures, not in their
+arcs. At SS its latest register is clocked 17 to 20 ps earlier than release
+1.3's, and the port figures move by a few ps.
+
+.. list-table:: View figures at the 10 fF budget load, release 1.3 against the grade (ps)
+   :header-rows: 1
+
+   * - Figure
+     - View
+     - Release 1.3
+     - 983.04 MHz grade
+   * - ``dsp_clk`` insertion, latest register
+     - SS
+     - 333.2 to 344.7
+     - 313.0 to 328.0
+   * - ``dsp_clk`` insertion, earliest register
+     - SS
+     - 225.8 to 236.5
+     - 224.4 to 233.1
+   * - clock-to-output of ``out_*``
+     - SS
+     - 615.5 to 820.7
+     - 609.6 to 788.1
+   * - setup of ``in_*``
+     - SS
+     - -70.8 to 133.0
+     - -71.3 to 132.9
+   * - hold of ``in_*``
+     - FF
+     - 73.1 to 111.8
+     - 72.9 to 108.6
+   * - earliest clock-to-output of ``out_*``
+     - FF
+     - 307.9 to 376.3
+     - 301.6 to 368.6
+
+The grade's views also give every input pin a capacitance range. The low
+end is the load at which the budget driver's delay into the pin equals its
+early delay into the routed net in sign-off, and the high end its late delay.
+A chip that links the grade's views with the SDC's budget drivers, loads and
+external delays finds every port's setup and hold slack within 1 ps of the
+block's sign-off (``make check-wrapper``). Release 1.3's views carry one
+capacitance per pin, and a chip finds their input setups up to 2.1 ps kinder
+than sign-off at SS and ``dsp_rst_n`` up to 4.7 ps kinder in ``shift``
+(run r17). The chip's own margin should cover that difference when it uses
+release 1.3's views.

@@ -20,8 +20,9 @@ GRADE_OWN_CHECKS = layers:digest-983 layers_case:digest-983-case scan_shift:scan
 GRADE_OWN_SETTINGS = $(GRADE_SETTINGS) SCAN_RESULTS=$(GRADE_RESULTS) XPROP_NETLIST=$(GRADE_RESULTS)/6_final.v
 
 .PHONY: signoff-983 signoff-983-own
+# The flow's own Makefile cannot build from scratch under a parallel make's job server (no rule for 2_1_floorplan.sdc), so the grade is built by a make of its own, which runs the flow's steps in order, each with its own threads.
 signoff-983:
-	$(MAKE) --no-print-directory grade-eco
+	env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory grade-eco
 	mkdir -p $(GRADE_LOGS)
 	$(MAKE) --no-print-directory -j4 grade-handoff > $(GRADE_LOGS)/handoff.log 2>&1
 	status=0; \
