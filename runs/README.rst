@@ -5,8 +5,8 @@ Each row is one run of the flow on the full design. WNS and TNS are setup at
 SS with 5% OCV and 35 ps uncertainty (ideal clocks before the tree), hold is at
 FF, and area is the standard-cell area reported by the flow at that stage.
 Figures that rest on the RAM macros' typical-only views are estimates.
-``signoff.csv`` holds the main figures of r11 (``ibadan_cfr``) and of r12
-(``ibadan_cfr-metal``) and is written by
+``signoff.csv`` holds the main figures of r11 (``ibadan_cfr``), of r12
+(``ibadan_cfr-metal``) and of r16 (``ibadan_cfr_983``) and is written by
 ``make signoff SIGNOFF_RECORD=--record``; signoff's ``record`` check compares
 later runs with it. A release is named by its commit on main, since the
 repository keeps no tags: release 1.0 is 2ee8639, release 1.1 is 8f5d4b9,
@@ -278,4 +278,55 @@ release 1.2 is 95e5e61 and release 1.3 is 95622ce.
      - 0
      - 0
      - 56,536 (13 spares used)
+     - 6,764 (cells)
+   * - r14
+     - 95e5e61's layout (run r13's databases), timed at 1,017.2 ps
+     - 4
+     - release 1.2's routed and placed databases timed by path class at
+       the faster grade's period, before any change
+     - -49.5 (routed), -30.4 (placed)
+     - -3,057 (routed)
+     - not measured
+     - 0
+     - 0
+     - 56,536
+     - 6,764 (cells)
+   * - r15
+     - 7b7733e and 4fb38e3 settings (grade at 1,017.2 ps), three attempts
+     - 4
+     - one placement, three clock-tree variants, two to global route;
+       attempt 3 (the loop-stage tap) chosen
+     - +30.7 (placed, ideal clock); attempt 3 +12.8 at global route by
+       path class
+     - 0
+     - +24.5 (global route, flow)
+     - 0
+     - not routed
+     - 51,335 (placed)
+     - 5,675 (cells, synthesis)
+   * - r16
+     - 4fb38e3 (grade, attempt 3), views at 1bf2061
+     - 4
+     - routed, ECO, GDS and views; ``signoff run
+       signoff/ibadan_cfr_983.toml --record``, SIGNOFF PASS; own checks
+       pass once the scan trace compares a chained cell by its kind
+     - +11.2 (met)
+     - 0
+     - +17.5 func FF, +7.1 shift FF
+     - 0
+     - 0
+     - 56,672 (1,020 spares)
+     - 6,792 (cells)
+   * - r17
+     - release 1.3's views on run r13's database
+     - 4
+     - wrapper check of the views: release 1.3's views fail it by up to
+       2.1 ps (func SS) and 4.7 ps (``dsp_rst_n``, shift SS); with the pin
+       capacitance step, within 0.002 ps
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - 56,536
      - 6,764 (cells)

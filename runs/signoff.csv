@@ -31,3 +31,19 @@ ibadan_cfr-metal,setup_slack_ns,0.018319
 ibadan_cfr-metal,synth_cells,47517
 ibadan_cfr-metal,timed_endpoints,21895
 ibadan_cfr-metal,wire_length_um,260413
+ibadan_cfr_983,bench_latency_cycles,12
+ibadan_cfr_983,bench_throughput_pct,100
+ibadan_cfr_983,cell_area_um2,6791.71
+ibadan_cfr_983,core_area_um2,17333.6
+ibadan_cfr_983,die_area_um2,17923.4
+ibadan_cfr_983,die_aspect,1.6
+ibadan_cfr_983,excepted_endpoints,164
+ibadan_cfr_983,exceptions,10
+ibadan_cfr_983,hold_slack_ns,0.007126
+ibadan_cfr_983,max_delays_ns,1
+ibadan_cfr_983,period_ns,1.0172
+ibadan_cfr_983,power_mw,44.8583
+ibadan_cfr_983,setup_slack_ns,0.011166
+ibadan_cfr_983,synth_cells,47517
+ibadan_cfr_983,timed_endpoints,21898
+ibadan_cfr_983,wire_length_um,260073

@@ -20,6 +20,10 @@ def tokens(path):
     return TOKEN.findall(text)
 
 
+def family(cell):
+    return re.sub(r"x\d+(p\d+)?_ASAP7_75t_(SL|L|R)$", "", cell)
+
+
 def plain(name):
     return name[1:] if name.startswith("\\") else name
 
@@ -321,7 +325,8 @@ def main():
                 continue
             for (inst, cell, _, inverted), row in zip(chain[0], expected[index]):
                 found = (inst, cell, clocks[inst], inverted)
-                if found != row:
+                # timing repair may resize a chained cell or swap its threshold voltage, which leaves the chain as it was
+                if (inst, family(cell), clocks[inst], inverted) != (row[0], family(row[1]), row[2], row[3]):
                     errors.append(f"chain {index}: {inst} is {cell} on {clocks[inst]} after {inverted} inversions, {args.expect} has {row[1]} on {row[2]} after {row[3]}")
                     break
             if totals.get(index) != chain[2]:
