@@ -344,9 +344,12 @@ check-handoff-model-case:
 	@echo "the timing comparison fails on the fast timing model as the tool writes it, as it must"
 
 # The case holds release 1.2's committed slow view of func, written without the derates, so the comparison must find it kinder than sign-off.
+# A layout of its own names its own arc that the old view gives kinder: on the 983.04 MHz grade that view is stricter than sign-off on the setup of in_b0_i[13] and kinder on its hold.
+HANDOFF_KINDER_ARC ?= setup rise of in_b0_i\[13\]
+
 check-handoff-release-1-2-case:
 	! $(HANDOFF_COMPARE) --only timing --timing ss func handoff/release_1_2/ibadan_cfr_ss.lib $(HANDOFF_CHECK_DIR)/signoff_func_ss.tsv > $(HANDOFF_CHECK_DIR)/release_1_2_ss.log
-	grep -qE '^FAIL timing func ss: setup rise of in_b0_i\[13\] against dsp_clk is .*, kinder$$' $(HANDOFF_CHECK_DIR)/release_1_2_ss.log
+	grep -qE '^FAIL timing func ss: $(HANDOFF_KINDER_ARC) against dsp_clk is .*, kinder$$' $(HANDOFF_CHECK_DIR)/release_1_2_ss.log
 	grep -qE '^FAIL timing func ss: clock_to_output rise of out_b0_i\[3\] against dsp_clk at 10.00 fF is .*, kinder$$' $(HANDOFF_CHECK_DIR)/release_1_2_ss.log
 	@echo "the timing comparison finds release 1.2's slow view kinder than sign-off, as it must"
 

@@ -138,3 +138,14 @@ now compares a chained cell by its kind, without drive strength and
 threshold voltage, and the check passed on the same netlist. On release
 1.3's revision, where no chained flop changed, the comparison gives the same
 result as before.
+
+The view check held every arc of the four views within 0.5 ps of sign-off
+and never kinder (119 rows, 0 failures), but one of its cases did not fail
+as written. The case holds release 1.2's SS view against the grade's
+sign-off and expects the setup of ``in_b0_i[13]`` to come out kinder. On the
+grade's layout that old view is stricter on that setup (-10.4 ps against
+-14.6 ps) and kinder on its hold (48.8 ps against 95.5 ps), and 2,007 of its
+arcs fail. The case's arc is now a setting, ``HANDOFF_KINDER_ARC``, which the
+grade sets to the hold arc; the 921.6 MHz configurations keep the setup arc.
+The wrapper check passed on all four views within 0.002 ps, and ``scan_en``
+passed at SS and FF (worst hold 61.9 ps at FF).
