@@ -293,7 +293,7 @@ named by their ``+test`` argument.
        grades. The grade has its own design file at 1.0172 ns.
      - the bench at both periods on main's RTL (``make bench``,
        ``make grade-bench``), and ``bench-old-reset-case``, which runs the
-       old reset case at 1.0172 ns and must fail
+       old reset case at 1.0172 ns and must fail; all three in CI
    * - R26
      - A change for the faster grade that breaks a released configuration
        would be accepted under the locked pending row ``*``, and that
@@ -302,7 +302,8 @@ named by their ``+test`` argument.
      - The released configurations keep no pending row, and their verdicts
        must stay SIGNOFF PASS.
      - the release run's verdicts for ``ibadan_cfr`` (release 1.1) and
-       ``ibadan_cfr-metal`` (release 1.3) at the grade's commit
+       ``ibadan_cfr-metal`` (release 1.3) at the grade's commit, both
+       SIGNOFF PASS with no pending row (run r18)
    * - R27
      - Settings, a slice plan or views written for the faster grade under
        the released names would change what releases 1.1 to 1.3 read and
@@ -312,7 +313,8 @@ named by their ``+test`` argument.
        (``constraints/grade_983/``), configuration and build folder, and
        its views go to ``handoff/release_2_0/``. Shared scripts gain only
        switches that are off unless the grade sets them.
-     - the same release run
+     - the same release run, in which both 921.6 MHz configurations pass
+       and the base equals release 1.1's digest (run r18)
    * - R28
      - If setup stayed open, views claiming 983.04 MHz would carry only port
        arcs, so a chip would pass its own timing while the clip loop inside
@@ -320,7 +322,8 @@ named by their ``+test`` argument.
      - medium
      - Release 2.0 is made only on SIGNOFF PASS; otherwise the best database,
        its record and the miss land, and no view is handed off as 983.04 MHz.
-     - ``signoff run signoff/ibadan_cfr_983.toml --release``
+     - ``signoff run signoff/ibadan_cfr_983.toml --release``, SIGNOFF PASS
+       on run r16's build, which run r18 reproduced
    * - R29
      - A register stage added at the ports or in the gain path to gain setup
        stays within the requirements' 16 cycles but fails every bench run,

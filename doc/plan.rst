@@ -8,7 +8,9 @@ for its 32 antennas. Each branch takes one complex sample per cycle of
 alignment delay, subtracts the loop filter's response to earlier clip errors,
 clips I and Q to a programmable threshold and rounds the result to 16 bits for
 the predistorter. The block is hardened flat as ``ibadan_cfr`` in ASAP7 with
-eight SRAM macros.
+eight SRAM macros. A faster grade runs the same RTL with ``dsp_clk`` at
+983.04 MHz in a layout of its own with the same outline and pins (section
+Timing budget).
 
 Ports, registers and access rules are given in the interface specification
 (``doc/interface.rst``). This document gives the function, the pipeline, the

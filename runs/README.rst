@@ -10,7 +10,8 @@ Figures that rest on the RAM macros' typical-only views are estimates.
 ``make signoff SIGNOFF_RECORD=--record``; signoff's ``record`` check compares
 later runs with it. A release is named by its commit on main, since the
 repository keeps no tags: release 1.0 is 2ee8639, release 1.1 is 8f5d4b9,
-release 1.2 is 95e5e61 and release 1.3 is 95622ce.
+release 1.2 is 95e5e61, release 1.3 is 95622ce and release 2.0, the
+983.04 MHz grade, is 350489e.
 
 .. list-table::
    :header-rows: 1
@@ -330,3 +331,28 @@ release 1.2 is 95e5e61 and release 1.3 is 95622ce.
      - not applicable
      - 56,536
      - 6,764 (cells)
+   * - r18
+     - a clean clone of main, 49b5e22 brought forward to 350489e
+     - 4
+     - ``make -j3 signoff``: release 1.1's base, release 1.3's revision and
+       the grade rebuilt and signed off, all SIGNOFF PASS, every own check
+       passed; the grade's netlist, views and layers equal r16's
+     - +11.2 (grade, met), +18.3 (921.6 MHz, met)
+     - 0
+     - +7.1 grade shift FF, +17.2 revision shift FF
+     - 0
+     - 0
+     - 56,672 grade, 56,536 revision
+     - 6,792 grade, 6,764 revision (cells)
+   * - release 2.0
+     - 350489e
+     - 4
+     - ``signoff run signoff/ibadan_cfr_983.toml --release`` on r16's
+       build, SIGNOFF PASS
+     - +11.2 (met)
+     - 0
+     - +17.5 func FF, +7.1 shift FF
+     - 0
+     - 0
+     - 56,672 (1,020 spares)
+     - 6,792 (cells)

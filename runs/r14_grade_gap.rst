@@ -143,4 +143,4 @@ wires set the loop. The grade's flow therefore keeps release 1.2's RTL,
 floorplan and slice plan, and is constrained at 1,017.2 ps from synthesis
 on, so that timing repair works on these paths and is given the SLVT share
 that it needs. The specification's section Timing budget, 983.04 MHz grade,
-gives the budget that follows, and runs r15 to r17 record the attempts.
+gives the budget that follows, and runs r15 and r16 record the attempts.

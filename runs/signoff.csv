@@ -26,7 +26,7 @@ ibadan_cfr-metal,exceptions,10
 ibadan_cfr-metal,hold_slack_ns,0.017234
 ibadan_cfr-metal,max_delays_ns,1
 ibadan_cfr-metal,period_ns,1.085
-ibadan_cfr-metal,power_mw,43.7013
+ibadan_cfr-metal,power_mw,43.6053
 ibadan_cfr-metal,setup_slack_ns,0.018319
 ibadan_cfr-metal,synth_cells,47517
 ibadan_cfr-metal,timed_endpoints,21895
