@@ -2,6 +2,7 @@ module cfr_bridge (
   input  logic        apb_clk,
   input  logic        apb_rst,
   input  logic        apb_request,
+  input  logic        apb_select,
   input  logic        apb_write,
   input  logic [11:0] apb_address,
   input  logic [31:0] apb_write_data,
@@ -52,7 +53,8 @@ module cfr_bridge (
   );
 
   // a new request waits for the previous acknowledge to fall
-  assign launch = apb_request && ready_sync && !req && !ack_sync && !apb_rst;
+  // The held fields are taken from the pins, so the launch also needs PSEL. For a few edges after apb_rst_n falls the slave still acts while the master has already let the bus go.
+  assign launch = apb_request && apb_select && ready_sync && !req && !ack_sync && !apb_rst;
   assign acknowledged = req && ack_sync;
   assign abandoned = apb_request && !ready_sync && !acknowledged;
 

@@ -181,6 +181,7 @@ module ibadan_cfr #(
     .apb_clk           (apb_clk),
     .apb_rst           (apb_rst),
     .apb_request       (apb_forward_request),
+    .apb_select        (apb_psel),
     .apb_write         (apb_pwrite),
     .apb_address       (apb_paddr[13:2]),
     .apb_write_data    (apb_pwdata),

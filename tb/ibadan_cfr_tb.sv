@@ -227,11 +227,15 @@ module ibadan_cfr_tb;
   endtask
 
   // the master is reset with the slave, so a transfer in flight is dropped
+  // With PSEL low the other pins are free, so they carry a write of new data to GAIN 0, which must not take effect.
   task automatic set_apb_rst(input bit level);
     if (!level) begin
       apb_rst_n = 1'b0;
       apb_psel = 1'b0;
       apb_penable = 1'b0;
+      apb_pwrite = 1'b1;
+      apb_paddr = ADDR_GAIN;
+      apb_pwdata = {20'h0, ~gain_shadow[0]};
     end else begin
       apb_rst_n = 1'b1;
       apb_rise_edge = apb_edge_count + 1;
