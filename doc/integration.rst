@@ -384,19 +384,8 @@ Ibadan-CFR interface, sections Resets, Sample ports and APB transfers:
      - APB slave and APB half of the bridge
      - dsp side, settings, streams
 
-After ``dsp_rst_n`` rises, ``in_b0_valid`` and ``in_b1_valid`` must be low at
-the first three rising edges of ``dsp_clk``. A sample offered at the first
-two is discarded, and one offered at the third is taken or discarded
-depending on where the release falls against the synchroniser. The first
-sample may be offered at the fourth edge, and it is always taken. From the
-third edge after ``dsp_rst_n`` falls until the release no sample is taken and
-``out_bX_valid`` is low.
-
-APB accesses to the dsp side end with PSLVERR while the dsp side is in reset
-and for up to three ``apb_clk`` edges after ``dsp_rst_n`` rises. The earliest
-edge at which a transfer can end is the fourth ``apb_clk`` edge after
-``apb_rst_n`` rises (the fifth where the release falls in the synchroniser's
-setup window).
+The interface specification gives the edges at which each reset takes and
+releases the sample ports (Sample ports) and the APB slave (APB transfers).
 
 In ``scan_mode`` the synchronisers are bypassed, and both reset pins act on
 the registers directly as plain tester inputs.

@@ -90,7 +90,7 @@ Ports
      - out
      - 1
      - ``apb_clk``
-     - transfer end and error, both low outside the last cycle of a transfer
+     - transfer end and error (see APB transfers)
    * - ``scan_en``
      - in
      - 1
@@ -128,27 +128,40 @@ is discarded, and one offered at the third is taken or discarded depending on
 where the release falls against the synchroniser. The first sample may be
 offered at the fourth edge, and it is always taken. The reset reaches the ports
 through the same synchroniser: from the third edge after ``dsp_rst_n`` falls
-until the release no sample is taken and ``out_bX_valid`` is low.
+(the fourth where the fall lands in the synchroniser's setup window) until the
+release no sample is taken and ``out_bX_valid`` is low.
 
 APB transfers
 -------------
 
 The slave follows APB3. A transfer starts when the slave sees ``apb_psel``
 and ends on the edge where ``apb_penable`` and ``apb_pready`` are both high.
-``apb_pready`` and ``apb_pslverr`` are low in reset, so a transfer that
-begins while the slave is still in reset only gains wait states. The earliest
+PREADY and PSLVERR are low from the third ``apb_clk`` edge after
+``apb_rst_n`` falls (the fourth where the fall lands in the synchroniser's
+setup window). Until then the slave can still end a transfer that the master
+has dropped. They stay low while the slave is in reset, so a transfer that
+begins then only gains wait states. The earliest
 edge at which a transfer can end is the fourth ``apb_clk`` edge after
 ``apb_rst_n`` rises (the fifth where the release falls in the synchroniser's
 setup window).
 
 Registers at 0x0000 and 0x0004 are served on the APB side and end with no
-wait state. Every other address crosses to the dsp side through the bridge and
-ends after several wait states. Such an access ends at once with PSLVERR, and
-changes nothing, while the dsp side is in reset and for up to three
-``apb_clk`` edges after ``dsp_rst_n`` rises. An access that the slave starts
-at the first ``apb_clk`` edge after the rise always ends so, and one that it
-starts at the fourth edge or later is carried out. An unmapped address ends
-with PSLVERR and reads as zero. A write to a read-only field is ignored.
+wait state. Every other address crosses to the dsp side through the bridge.
+At the rated clocks such an access ends after four wait states for a register
+or a refused address, four or five for a snapshot word and five for a COEF
+word, a synchroniser that resolves late included. An access that a dsp reset
+ends with PSLVERR takes up to six.
+
+An access to the dsp side that the slave starts from the fourth ``apb_clk``
+edge after ``dsp_rst_n`` falls up to the second edge after it rises ends at
+once with PSLVERR and changes nothing. One that starts between the fall and
+that fourth edge ends with PSLVERR after up to three wait states, and also
+changes nothing. At the third edge after the rise an access is refused or
+carried out, and from the fourth edge on it is carried out.
+
+An unmapped address ends with PSLVERR and reads as zero. A write to a
+read-only register or field, SNAPLO and SNAPHI included, is ignored and ends
+without PSLVERR, also while the branch is armed or capturing.
 
 The version field of ID and the spare bits of BRIDGE are driven by tie cells,
 so a revision made in metal alone can change them. Release 1.2 reads version 3.
@@ -199,7 +212,7 @@ Register map
      - DELAY
      - RW
      - 0
-     - [7:0] alignment delay D in samples, in effect at once
+     - [7:0] alignment delay D in samples (see Where requests meet)
    * - 0x0114 + 0x100 b
      - STATUS
      - RO
@@ -226,6 +239,12 @@ Register map
      - RAM
      - [7:0] error code I, [15:8] error code Q, [16] sym, [17] clip I, [18] clip Q, [22:19] set, [23] enabled
 
+Bits outside the listed fields read as zero, and writes to them are ignored.
+
+BRIDGE[0] reads 0 from the fourth ``apb_clk`` edge after ``dsp_rst_n`` falls
+up to the second edge after it rises, 1 from the fourth edge after the rise,
+and either at the edges between, as the refusals in APB transfers.
+
 ERROR in BRIDGE is set at the edge that ends a transfer with PSLVERR, so the
 next transfer reads it. It stays set through later transfers until a completed
 write to BRIDGE with bit 1 high clears it, or the APB reset does. A write with
@@ -237,8 +256,14 @@ Were both to meet at one edge, the set would win.
 and not yet bound, loaded means its load has completed and it waits for a
 marked sample, has set means a commit has bound since the dsp reset, enabled
 and set in force are those at the loop stage, and gain in force is the one at
-the gain stage. In SNAP, done means 512 samples were written since the last
-arm. The set field of a snapshot word is zero before the first binding.
+the gain stage.
+
+The arm of a SNAP write reaches the dsp side during its transfer. Capture then
+starts at the first valid sample (in marked mode, the first marked one) that
+reaches the output stage after the arm reaches the dsp side. A SNAP write with
+bit 0 low has no effect. Only the dsp reset withdraws an arm. In SNAP, done
+means 512 samples were written since the last arm. The set field of a
+snapshot word is zero before the first binding.
 
 Coefficient words
 -----------------
@@ -280,8 +305,8 @@ branch's pending switch, sets pending and clears loaded. The loader then reads
 the set into the branch's shadow registers and sets loaded. The first marked
 sample that reaches the gain stage while loaded is set binds the switch: gain,
 threshold, taps, scale and enable all take effect on that sample, and pending
-and loaded clear. A commit write ends before its load starts. The load
-completes within 16 ``dsp_clk`` cycles of the commit reaching the dsp side, so
+and loaded clear. The load starts when the commit reaches the dsp side, so the
+switch can bind before the COMMIT transfer ends. The load completes within 16 ``dsp_clk`` cycles of the commit reaching the dsp side, so
 a commit whose APB transfer ends 80 ns before a marked sample enters the
 input ports binds to that sample at the latest.
 
@@ -311,8 +336,12 @@ Where requests meet
      - Ends with PSLVERR and reads zero.
    * - Capture of both branches in one cycle
      - Both write. Each branch has its own RAMs.
+   * - DELAY write while no sample is offered from the start of its transfer to its end
+     - The new D applies from the next sample.
    * - DELAY write while samples stream
-     - Takes effect at once. Output slots for the next D samples are unspecified.
+     - The output slots of the samples offered during the transfer and of the next D samples after it (the new D) are unspecified.
+   * - DELAY write of the value in force
+     - No effect.
    * - APB reset during an access to the dsp side
      - The access is dropped. A write may or may not have taken effect.
    * - dsp reset during an access to the dsp side

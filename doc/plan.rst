@@ -212,16 +212,15 @@ sample, and the word is written whole. The register file's views state no
 behaviour for a read of the word being written at the same edge, and with
 whole-word writes no delay from 4 to 255 reads a word at the edge that writes
 it (at D = 255 a half-word write of slot 2k would meet the read of slot
-2k + 1). A change of D takes effect at once. The
-output is defined by the rule above only once D has been stable since before
-the last D samples entered, so firmware changes D while the branch's input is
-idle.
+2k + 1). The interface specification (Where requests meet) gives the sample
+from which a new D applies and the output slots that a change leaves
+unspecified.
 
 Snapshot
 --------
 
-A snapshot is armed per branch over APB. It starts at the next valid sample at
-the output stage, or at the next marked one, and writes 512 consecutive valid
+A snapshot is armed per branch over APB. It starts at the sample that the
+interface specification gives (Register map) and writes 512 consecutive valid
 samples: the first 256 into RAM a, the next 256 into RAM b. Each word holds
 the rounded output, the error codes, the symbol strobe, both clip flags, the
 set number in force and the enable. Both branches can capture in the same
@@ -253,8 +252,8 @@ handshake.
 A dsp reset alone returns the dsp side to its reset state: pipeline flags,
 filter state, delay write count, staged, pending, shadow, bound and active
 settings, and the snapshot state. RAM contents are kept, so coefficient sets
-survive it. APB accesses to the dsp side end with PSLVERR while the dsp side is
-in reset and for up to three ``apb_clk`` edges after ``dsp_rst_n`` rises. An
+survive it. APB accesses to the dsp side are refused with PSLVERR around a dsp
+reset, at the edges that the interface specification gives (APB transfers). An
 APB reset alone returns the slave and the APB half of the bridge to idle and
 leaves the dsp side, its settings and the streams untouched.
 
