@@ -91,16 +91,17 @@ base-sdc-repeat-case:
 
 METAL_SIGNOFF_OUT = build/signoff/ibadan_cfr_metal
 METAL_LOGS = build/signoff/metal
-METAL_OWN_CHECKS = release_layers:metal-release release_layers_case:metal-release-case scan_shift:scan-shift-case scan_link:scan-shift-link-case xprop:xprop final_layout:check-final clock_tree:clock-report slvt_share:slvt-share handoff_views:check-views spares:spare-report spares_untied:spare-report-untied-case scan_en:scan-en-signoff
+METAL_OWN_CHECKS = release_1_2:metal-release release_1_2_case:metal-release-case layers:revision-digest layers_case:revision-digest-case scan_shift:scan-shift-case scan_link:scan-shift-link-case xprop:xprop final_layout:check-final clock_tree:clock-report slvt_share:slvt-share handoff_views:check-views wrapper_views:check-wrapper wrapper_case:check-wrapper-case spares:spare-report spares_untied:spare-report-untied-case scan_en:scan-en-signoff
 METAL_OWN_SETTINGS = METAL_RESULTS=$(METAL_RESULTS) ECO_RESULTS=$(METAL_RESULTS) SCAN_RESULTS=$(METAL_RESULTS) XPROP_NETLIST=$(METAL_RESULTS)/6_final.v \
   HANDOFF_DIR=$(CURDIR)/build/handoff_metal HANDOFF_PARASITICS=$(CURDIR)/$(METAL_SIGNOFF_OUT)/parasitics \
-  SIGNOFF_PARASITICS=$(CURDIR)/$(METAL_SIGNOFF_OUT)/parasitics FLOW_BUILD=$(FLOW_BUILD)/metal_checks VERIFY_BUILD=build/verify_metal
+  SIGNOFF_PARASITICS=$(CURDIR)/$(METAL_SIGNOFF_OUT)/parasitics FLOW_BUILD=$(FLOW_BUILD)/metal_checks VERIFY_BUILD=build/verify_metal \
+  METAL_12_RESULTS=$(METAL_12_RESULTS) WRAPPER_DIR=$(CURDIR)/build/wrapper_metal
 
 # The hand-off views are built first, because sign-off holds the committed ones to them.
 signoff-metal: base
 	$(MAKE) --no-print-directory eco-metal metal-synth
 	mkdir -p $(METAL_LOGS) $(FLOW_BUILD)/metal_checks
-	$(MAKE) --no-print-directory -j4 handoff ECO_RESULTS=$(METAL_RESULTS) HANDOFF_DIR=$(CURDIR)/build/handoff_metal > $(METAL_LOGS)/handoff.log 2>&1
+	$(MAKE) --no-print-directory -j4 handoff ECO_RESULTS=$(METAL_RESULTS) HANDOFF_DIR=$(CURDIR)/build/handoff_metal HANDOFF_PIN_RANGES=1 > $(METAL_LOGS)/handoff.log 2>&1
 	status=0; \
 	signoff run signoff/ibadan_cfr_metal.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(METAL_SIGNOFF_OUT) | tee $(METAL_LOGS)/run.log || status=1; \
 	$(MAKE) --no-print-directory metal-masks > $(METAL_LOGS)/masks.log 2>&1 || { echo "FAIL  metal:masks  ($(METAL_LOGS)/masks.log)"; status=1; }; \
@@ -123,9 +124,3 @@ signoff-metal-own:
 	done | tee $(METAL_LOGS)/own.log
 	! grep -q '^FAIL' $(METAL_LOGS)/own.log
 
-# release 1.3's committed views in the wrapper check
-# They fail it by up to 2.1 ps at SS and 4.7 ps on dsp_rst_n in shift (run r17), because their input pins carry one capacitance where sign-off's early analysis sees less. The views are released, so this stays a listed miss and is no own check of the revision.
-.PHONY: wrapper-release-1-3
-wrapper-release-1-3:
-	$(MAKE) --no-print-directory check-wrapper ECO_RESULTS=$(METAL_RESULTS) WRAPPER_VIEWS_DIR=$(CURDIR)/handoff/release_1_3 \
-	  WRAPPER_PARASITICS=$(CURDIR)/$(METAL_SIGNOFF_OUT)/parasitics WRAPPER_DIR=$(CURDIR)/build/wrapper_release_1_3

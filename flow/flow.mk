@@ -185,7 +185,7 @@ slvt-share-case:
 # spare cells
 # On a metal revision the change's map beside the database names the spares it took.
 SPARE_ODB = $(ECO_RESULTS)/6_final.odb
-SPARE_MAP ?= $(wildcard $(ECO_RESULTS)/eco_map.tsv)
+SPARE_MAP ?= $(firstword $(wildcard $(ECO_RESULTS)/spare_map.tsv $(ECO_RESULTS)/eco_map.tsv))
 SPARE_REPORT = SPARE_ODB=$(SPARE_ODB) SPARE_LIST=$(ECO_RESULTS)/spares.tsv SPARE_MAP=$(SPARE_MAP) openroad -no_splash -exit scripts/spare_report.tcl
 
 spare-report:
