@@ -164,8 +164,8 @@ read-only register or field, SNAPLO and SNAPHI included, is ignored and ends
 without PSLVERR, also while the branch is armed or capturing.
 
 The version field of ID and the spare bits of BRIDGE are driven by tie cells,
-so a revision made in metal alone can change them. Release 1.2 reads version 3.
-Software must ignore the spare bits.
+so a revision made in metal alone can change them. Releases 1.2 to 1.4 and
+2.0 to 2.1 read version 3. Software must ignore the spare bits.
 
 Register map
 ------------
@@ -375,4 +375,11 @@ Earlier releases
 
 Release 1.1 reads version 2 and release 1.0 version 1. Neither has ERROR.
 Their BRIDGE[1] is a spare bit that reads 0, and every write to BRIDGE is
-ignored. The rest of this document holds for release 1.1 as well.
+ignored.
+
+Releases 1.0 to 1.3 and 2.0 take a request's address, data and direction from
+the APB pins at the edge that launches it, whether or not PSEL is still high.
+Where ``apb_rst_n`` falls after the slave has accepted an access to the dsp
+side and before the bridge launches it, what the idle bus carries is written
+to the address it carries. The rest of this document holds for those releases
+as well.

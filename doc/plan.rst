@@ -260,7 +260,10 @@ leaves the dsp side, its settings and the streams untouched.
 Each APB access to the dsp side is one four-phase handshake. The request and
 the acknowledge cross through two-flop synchronisers, and the address, write
 data and read data are held in registers without reset, stable from before
-the request rises until after the acknowledge falls. After either reset each
+the request rises until after the acknowledge falls. The request and its
+address, data and direction are taken from the pins only while ``apb_psel``
+is still high, because for a few edges after ``apb_rst_n`` falls the slave
+still acts while the master has already let the bus go. After either reset each
 half waits for the other's handshake signal to be low before it starts. The
 held data crosses with ``set_max_delay -ignore_clock_latency`` of 1.0 ns and
 ``set_false_path -hold``, which is less than one ``dsp_clk`` cycle and far
@@ -629,3 +632,15 @@ Release 1.2 made two more, in the RTL:
    * - The version field of ID reads 3
      - Software tells release 1.2, which has ERROR, from release 1.1, which
        reads 2 and has a spare bit in its place.
+
+Releases 1.4 and 2.1 made one more, in the RTL and in metal on each grade:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+   * - The bridge launches a request only while ``apb_psel`` is high
+     - The bench's ``reset_min`` test failed at both grades: an APB reset that
+       dropped a transfer to the dsp side let the bridge write what the idle
+       bus carried into a coefficient word or a staged register.

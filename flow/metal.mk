@@ -24,7 +24,7 @@ define metal_stage
 	  $(ORFS) FLOW_VARIANT=$(notdir $(3)) RUN_SCRIPT=$(CURDIR)/flow/eco_metal.tcl RUN_LOG_NAME_STEM=6_0_eco_metal run
 	$(ORFS) FLOW_VARIANT=$(notdir $(3)) do-6_report
 	$(ORFS) FLOW_VARIANT=$(notdir $(3)) do-gds
-	{ head -n 1 $(3)/eco_map.tsv; for map in $(1)/spare_map.tsv $(3)/eco_map.tsv; do if [ -f $$$$map ]; then tail -n +2 $$$$map; fi; done; } > $(3)/spare_map.tsv
+	{ head -n 1 $(3)/eco_map.tsv; for map in $(1)/spare_map.tsv $(3)/eco_map.tsv; do if [ -f $$map ]; then tail -n +2 $$map; fi; done; } > $(3)/spare_map.tsv
 endef
 
 .PHONY: eco-metal eco-metal-1-2 metal-synth

@@ -10,8 +10,7 @@ gds = "build/grade_983/flow/results/asap7/ibadan_cfr/metal_2_1/6_final.gds"
 [frozen]
 start = "build/grade_base/build/grade_983/flow/results/asap7/ibadan_cfr/eco/6_final.odb"
 keep = ["ports", "placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
-except = ["spare_*"]
-reason = "the change is made in spare gates that stand in release 2.0; their connections change, while no cell is added, moved or removed"
+reason = "the change is made in spare gates that stand in release 2.0; their connections change, while no cell is added, moved or removed and no flop joins the clock tree"
 
 # The outline, pins and slice plan are release 1.1's, so the LEF, slice plan and slots are held to release 1.1's committed views.
 [[rebuilt]]
