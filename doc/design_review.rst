@@ -332,3 +332,17 @@ named by their ``+test`` argument.
      - The grade adds no stage. Its RTL is release 1.2's.
      - the locked bench's latency check on every run, on RTL, synthesised
        and final netlists
+   * - R30
+     - COEF set 15 word 2 holds 0x00AEEC5D. The slave accepts a read of
+       GAIN, and 58 ps later ``apb_rst_n`` falls for 47 ns. The master drops
+       PSEL and leaves a write of 0x07B39D69 to that word on the bus. Before
+       the slave's reset passes its synchroniser, the bridge launches the
+       request from the pins, and the word reads 0x07B39D69 after the
+       release.
+     - high
+     - The bridge launches a request only while ``apb_psel`` is high
+       (releases 1.4 and 2.1, in metal on each grade).
+     - ``reset_min``, whose master drives a write of new data to GAIN 0 on
+       the idle bus during the APB reset, at 1.085 and 1.0172 ns, on RTL,
+       synthesised and final netlists of both revisions (run r20); it fails
+       on the RTL before the fix

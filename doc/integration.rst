@@ -714,14 +714,16 @@ each cluster's unit to ``spares.tsv`` beside the results.
 
 The version field of ID (bits 7 to 4) and the spare bits of BRIDGE come from
 tie cells with a spare TIEHIx1 and TIELOx1 beside each, so a revision sets a
-bit by moving one connection. Release 1.1 reads version 2 and release 1.2
-version 3. The reset nets ``rst`` and ``apb_rst`` keep their names in the
+bit by moving one connection. Release 1.1 reads version 2, and every later
+release version 3. The reset nets ``rst`` and ``apb_rst`` keep their names in the
 netlist.
 
 A metal-only change is written as netlist edits (``flow/eco_metal.tcl`` gives
-the form) and built with ``make eco-metal METAL_CHANGE=file``. The stage maps
+the form) and built with ``make eco-metal REVISION_CHANGE=FILE
+REVISION_VARIANT=NAME`` on release 1.2, which the same make first rebuilds on
+release 1.1's base and holds to its layer digest and netlist. The stage maps
 each new cell onto the nearest free spare of its kind, routes only the changed
-nets and writes the ``metal`` variant's GDS and views.
+nets and writes the variant's GDS and views.
 ``signoff/ibadan_cfr_metal.toml`` then holds the result to the base database
 with its ``[frozen]`` table: ports, pins, pin order, outline, placement and
 every base-layer cell unchanged, with the spares excepted. A new instance of
@@ -734,9 +736,14 @@ SDC files are in ``handoff/release_1_2/``. The new flop adds an 85th
 ``apb_clk`` clock pin, 297.1 ps late at SS, and the APB ports' reference pin
 in the delivered SDC moves to ``u_bridge.req_addr_held[2]``. Release 1.3
 is release 1.2's layout with new Liberty views of both modes, in
-``handoff/release_1_3/`` (see Timing views). Its SDC files are release 1.2's. The other figures in
-this document are release 1.1's (r11). Release 1.2's sign-off figures against
-them are in ``runs/r12_release_1_2.rst``.
+``handoff/release_1_3/`` (see Timing views). Release 1.4 is a metal revision
+of release 1.2 that takes a spare NAND2 and INV for the bridge's launch fix
+and renews M1 to M5 and V1 to V4 again. Its Liberty views are in
+``handoff/release_1_4/``, written as the 983.04 MHz grade's are, with each
+input pin's capacitance range. Its SDC files are release 1.2's. The other
+figures in this document are release 1.1's (r11). Release 1.2's sign-off
+figures against them are in ``runs/r12_release_1_2.rst``, and release 1.4's
+in ``runs/r20_launch_fix.rst``.
 
 Hand-off views
 --------------
@@ -890,9 +897,10 @@ therefore the total power, the supply currents and the static drop.
 
 The faster grade, ``ibadan_cfr`` constrained with ``dsp_clk`` at 1,017.2 ps
 (level ``ibadan_cfr_983``), is a layout of its own with the same function,
-outline, pins and LEF as the 921.6 MHz block. Its ID register reads version
-3, as release 1.2 does, so software cannot tell the grades apart and need
-not. A chip takes either grade without a change of floorplan, pin
+outline, pins and LEF as the 921.6 MHz block. Release 2.0 is that layout, and
+release 2.1 is its metal revision for the bridge's launch fix, which renews
+M1 to M4 and V1 to V3. Its ID register reads version 3, as the 921.6 MHz
+block's does, so software cannot tell the grades apart and need not. A chip takes either grade without a change of floorplan, pin
 assignment or routing to the block, and only its timing views and its
 ``dsp_clk`` period change. Every other budget of this document holds as
 written, the port budgets included. The figures of the sections above belong
@@ -907,16 +915,17 @@ to the 921.6 MHz block.
      - release 1.1's ``ibadan_cfr.lef``, ``slice_plan`` and
        ``slice_slots.tsv``, byte for byte
    * - Liberty
-     - ``handoff/release_2_0/ibadan_cfr_{ss,ff,shift_ss,shift_ff}.lib``
+     - ``handoff/release_2_1/ibadan_cfr_{ss,ff,shift_ss,shift_ff}.lib``
    * - SDC
      - ``handoff/release_2_0/func.sdc`` (``dsp_clk`` at 1,017.2 ps) and
        ``shift.sdc``
    * - GDS, netlist, SPEF
-     - built by ``make grade-handoff`` into ``build/grade_983/handoff/``;
-       the GDS is held to ``handoff/release_2_0/layer_digest.tsv``
+     - built by ``make signoff-983`` into ``build/grade_983/handoff/``;
+       the GDS is held to ``handoff/release_2_1/layer_digest.tsv``
 
 The grade's views differ from release 1.3's in their figures, not in their
-arcs. At SS its latest register is clocked 17 to 20 ps earlier than release
+arcs. The table gives release 2.0's figures, from which release 2.1's differ
+by under 0.1 ps. At SS its latest register is clocked 17 to 20 ps earlier than release
 1.3's, and the port figures move by a few ps.
 
 .. list-table:: View figures at the 10 fF budget load, release 1.3 against the grade (ps)
@@ -960,4 +969,4 @@ block's sign-off (``make check-wrapper``). Release 1.3's views carry one
 capacitance per pin, and a chip finds their input setups up to 2.1 ps kinder
 than sign-off at SS and ``dsp_rst_n`` up to 4.7 ps kinder in ``shift``
 (run r17). The chip's own margin should cover that difference when it uses
-release 1.3's views.
+release 1.3's views. Release 1.4's views carry the ranges as the grade's do.

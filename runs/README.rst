@@ -5,13 +5,13 @@ Each row is one run of the flow on the full design. WNS and TNS are setup at
 SS with 5% OCV and 35 ps uncertainty (ideal clocks before the tree), hold is at
 FF, and area is the standard-cell area reported by the flow at that stage.
 Figures that rest on the RAM macros' typical-only views are estimates.
-``signoff.csv`` holds the main figures of r11 (``ibadan_cfr``), of r12
-(``ibadan_cfr-metal``) and of r16 (``ibadan_cfr_983``) and is written by
-``make signoff SIGNOFF_RECORD=--record``; signoff's ``record`` check compares
-later runs with it. A release is named by its commit on main, since the
-repository keeps no tags: release 1.0 is 2ee8639, release 1.1 is 8f5d4b9,
-release 1.2 is 95e5e61, release 1.3 is 95622ce and release 2.0, the
-983.04 MHz grade, is 350489e.
+``signoff.csv`` holds the main figures of r11 (``ibadan_cfr``) and of r19
+(``ibadan_cfr-metal``, release 1.4, and ``ibadan_cfr_983``, release 2.1) and
+is written by ``make signoff SIGNOFF_RECORD=--record``; signoff's ``record``
+check compares later runs with it. A release is named by its commit on main,
+since the repository keeps no tags: release 1.0 is 2ee8639, release 1.1 is
+8f5d4b9, release 1.2 is 95e5e61, release 1.3 is 95622ce, release 2.0, the
+983.04 MHz grade, is 350489e, and releases 1.4 and 2.1 are 6484915.
 
 .. list-table::
    :header-rows: 1
@@ -356,3 +356,46 @@ release 1.2 is 95e5e61, release 1.3 is 95622ce and release 2.0, the
      - 0
      - 56,672 (1,020 spares)
      - 6,792 (cells)
+   * - r19
+     - 8862644, with cc9fd6d's flow and 6484915's fixes
+     - 4
+     - release 1.1's base, release 1.2 and release 2.0 rebuilt, each equal
+       to its digest, and both launch fixes made in metal; wrote the views
+       and layer digests of releases 1.4 and 2.1 and their rows of
+       ``signoff.csv``; SIGNOFF PASS on all three configurations, and the
+       machine was shut down during the own checks (record in
+       ``r20_launch_fix.rst``)
+     - +18.3 (release 1.4), +11.2 (release 2.1)
+     - 0
+     - +17.2 release 1.4 shift FF, +7.2 release 2.1 shift FF
+     - 0
+     - 0
+     - 56,536 release 1.4, 56,672 release 2.1
+     - 6,764 release 1.4, 6,792 release 2.1 (cells)
+   * - r20
+     - 8862644, with 6484915's flow
+     - 4
+     - ``make -j3 signoff`` from an empty build folder: the three rebuilt
+       releases each equal to its digest, both revisions equal to r19's
+       digests and views, SIGNOFF PASS on ``ibadan_cfr``,
+       ``ibadan_cfr-metal`` (release 1.4) and ``ibadan_cfr_983`` (release
+       2.1), every own check passed
+     - +18.3 (release 1.4), +11.2 (release 2.1)
+     - 0
+     - +17.2 release 1.4 shift FF, +7.2 release 2.1 shift FF
+     - 0
+     - 0
+     - 56,536 release 1.4, 56,672 release 2.1
+     - 6,764 release 1.4, 6,792 release 2.1 (cells)
+   * - releases 1.4 and 2.1
+     - 6484915
+     - 4
+     - ``signoff run --release`` on r20's build for both configurations,
+       SIGNOFF PASS, 31 passed each
+     - +18.3 and +11.2 (met)
+     - 0
+     - +17.2 and +7.2 (shift FF)
+     - 0
+     - 0
+     - 56,536 and 56,672
+     - 6,764 and 6,792 (cells)
