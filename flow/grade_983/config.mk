@@ -1,7 +1,7 @@
 include $(dir $(lastword $(MAKEFILE_LIST)))../config.mk
 
 # 983.04 MHz grade
-# The grade is release 1.2's RTL in release 1.1's outline, pins, floorplan and slice plan. Its flow is the 921.6 MHz flow constrained at 1,017.2 ps from synthesis on, so that timing repair works at the grade's period.
+# The grade is main's RTL in release 1.1's outline, pins, floorplan and slice plan. Its flow is the 921.6 MHz flow constrained at 1,017.2 ps from synthesis on, so that timing repair works at the grade's period.
 export FUNC_SDC = $(PROJECT_DIR)/constraints/grade_983/func.sdc
 export SDC_FILE = $(FUNC_SDC)
 
