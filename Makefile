@@ -43,7 +43,7 @@ ci: model-test bench bench-base mutants place check-place early check-floorplan 
 ci-grade: grade-bench bench-old-reset-case grade-place grade-check-place grade-early
 
 # full sign-off
-# Release 1.1's base is built and signed off by its own commit's Makefile and configuration in build/base, at its own record. Release 1.2 is then made on it in metal and signed off here, and the 983.04 MHz grade is built and signed off in build/grade_983 (flow/grade.mk). make -j3 signoff builds the base and the grade side by side, and then runs the three sign-offs side by side.
+# Release 1.1's base is built and signed off by its own commit's Makefile and configuration in build/base, at its own record. Release 1.2 is then rebuilt on it in metal, and release 1.4 is made on release 1.2 in metal and signed off here. The 983.04 MHz grade's release 2.0 is built from its own commit in build/grade_base, and release 2.1 is made on it in metal and signed off in build/grade_983 (flow/grade.mk). make -j3 signoff builds the base and the grade side by side, and then runs the three sign-offs side by side.
 # Every check runs even when an earlier one fails. A failing own check whose key stands in signoff/pending counts as open, as signoff counts its own rows.
 SIGNOFF_RECORD ?=
 
